@@ -98,3 +98,20 @@ max    = 12
 [[goal]]
 figure = "bench_max_report_latency_cycles"
 max    = 48000
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: die 3235.68 x 1617.84 um, 2:1 with the long side
+# east-west, from the 46% utilization of the specification.
+[[goal]]
+figure = "die_area_um2"
+min    = 5234000
+max    = 5235600
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.999
+max    = 2.001
