@@ -18,6 +18,17 @@ read_liberty -lib $sram_lib(slow)
 read_slang --top $design --keep-hierarchy --ignore-assertions {*}$sources
 hierarchy -check -top $design
 
+# Register arrays
+# Arrays with write ports become flops here, one register per word under its
+# RTL name. The memory passes in synth would widen words and fold address
+# flops into read ports, and the RTL comparison then finds no partner for
+# those flops. Read mux inputs past the last word of an array are X, as in
+# the RTL.
+yosys proc
+memory_collect
+memory_map {t:$mem_v2} {r:WR_PORTS>0} %i
+setundef -undriven -undef {w:$memory*}
+
 # Generic synthesis
 # Modules are not flattened, so register and net names keep their unit's
 # instance path through to the layout. Booth multipliers make the four
