@@ -59,7 +59,7 @@ synth: $(BUILD)/1_synth.v
 # Floorplan, pins, scan flops and grid
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl flow/sdc/func.sdc
+FLOORPLAN_INPUTS := flow/setup.tcl flow/rc.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl flow/sdc/func.sdc
 
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.stamp $(FLOORPLAN_INPUTS) FORCE
 	$(stamp)

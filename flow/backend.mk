@@ -34,7 +34,7 @@ endif
 # Clock tree
 # ----------------------------------------------------------------------------
 
-CTS_INPUTS := flow/setup.tcl flow/clock.tcl flow/sdc/func.sdc
+CTS_INPUTS := flow/setup.tcl flow/latency.tcl flow/clock.tcl flow/sdc/func.sdc
 
 $(BUILD)/cts.stamp: $(BUILD)/place.stamp $(CTS_INPUTS) FORCE
 	$(stamp)

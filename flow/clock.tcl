@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+source flow/latency.tcl
 
 file mkdir $build/reports
 read_db $build/3_place.odb
@@ -202,8 +203,11 @@ write_db $build/4_1_tree.odb
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Margins as at placement for slew and capacitance. The extracted layout
+# of run freeze-4 read 0.1 ns less setup slack at the slow corner than the
+# estimate here, so setup is repaired with that margin.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 optimize_mirroring
@@ -236,36 +240,7 @@ foreach corner {slow fast} {
 }
 
 # Register latencies, port registers and the SRAM lead
-set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_dsp]
-set port_registers {}
-set control_ports {clk_dsp cfg_clk rst_dsp_n rst_cfg_n scan_en scan_mode}
-foreach port [get_ports -filter "direction == input"] {
-    if {[get_full_name $port] in $control_ports} continue
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-        lappend port_registers [file dirname [get_full_name $pin]]
-    }
-}
-foreach port [get_ports -filter "direction == output"] {
-    foreach pin [get_fanin -to $port -startpoints_only -flat] {
-        lappend port_registers [file dirname [get_full_name $pin]]
-    }
-}
-foreach corner {slow fast} {
-    set values {}
-    dict for {pin corners} $latencies {
-        lappend values [expr {1e9 * [dict get $corners $corner]}]
-    }
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set worst 0.0
-    dict for {pin corners} $latencies {
-        set name [get_full_name $pin]
-        if {[file dirname $name] in $port_registers} {
-            set worst [expr {max($worst, abs(1e9 * [dict get $corners $corner] - $mean))}]
-        }
-    }
-    puts [format "%-5s clk_dsp latency mean %.3f min %.3f max %.3f ns, port registers within %.3f ns, SRAM lead %.3f ns" \
-        $corner $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $worst [sram_lead $corner]]
-}
+puts [latency_summary]
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+source flow/latency.tcl
 
 file mkdir $build/reports
 read_db $build/5_2_route.odb
@@ -55,7 +56,7 @@ write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef  $build/6_final.spef
+read_corner_spef $build/6_final.spef
 
 set cells 0
 foreach inst [$block getInsts] {
@@ -86,33 +87,18 @@ close $handle
 puts "Router markers: $markers"
 check_antennas
 
-set sram_pins {}
-set data_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set cell [get_cells [$inst getName]]
-    lappend sram_pins [get_pins -of_objects $cell -filter "name == A_CLK"]
-    foreach load [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat] {
-        set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "name == CLK"]
-        if {$clock_pin ne ""} {
-            lappend data_pins $clock_pin
-        }
-    }
-}
-foreach corner {slow fast} {
-    foreach group {sram_pins data_pins} {
-        set total 0.0
-        foreach pin [set $group] {
-            set total [expr {$total + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk_dsp $corner]}]
-        }
-        set mean($group) [expr {1e9 * $total / [llength [set $group]]}]
-    }
-    puts [format "%-5s SRAM clock %.3f ns, read-data registers %.3f ns, lead %.3f ns" \
-        $corner $mean(sram_pins) $mean(data_pins) [expr {$mean(data_pins) - $mean(sram_pins)}]]
-}
+puts [latency_summary]
 
-report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Five worst endpoints of each corner, as sign-off lists them
+foreach corner {slow fast} {
+    foreach side {max min} {
+        puts "Worst $side paths at $corner"
+        report_checks -path_delay $side -scenes $corner -group_path_count 5 -endpoint_path_count 1 \
+            -digits 3 -format end
+    }
+}
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3
 utl::redirectFileEnd

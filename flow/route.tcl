@@ -7,6 +7,7 @@
 # (5_2_route.odb), so that each step restarts from the database before it.
 
 source flow/setup.tcl
+source flow/latency.tcl
 
 set route_step $::env(ROUTE_STEP)
 file mkdir $build/reports
@@ -132,16 +133,20 @@ if {$overflow > 0} {
 }
 
 # Repair from the routed estimates
-# Setup reads worse here than after the tree and improves again once the
-# layout is extracted. Repair is slow at this point, so it only closes the
-# remaining gap.
-repair_design -slew_margin 10 -cap_margin 10
+# The extracted capacitance of the longest read-data nets (1,770 um) was
+# 0.38 pF at nominal RC in run freeze-4, over the 0.30 pF limit that
+# repair here had met on the estimate, so slew and capacitance are
+# repaired with a 25% margin.
+repair_design -slew_margin 25 -cap_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 
+# The extracted layout of run freeze-4 read 0.05 ns less setup slack at
+# the slow corner than this estimate, so setup is repaired with twice
+# that margin.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.08
 global_route -start_incremental
 detailed_placement
@@ -161,6 +166,7 @@ write_db $build/5_1_grt.odb
 # Detailed routing starts only from zero overflow and near-met timing.
 set log [open $report a]
 puts $log [stage_summary "  after repair"]
+puts $log [latency_summary]
 foreach {group count length} [detector_lengths global] {
     puts $log [format "  %-10s %5d nets %10.0f um (global)" $group $count $length]
 }

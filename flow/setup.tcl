@@ -64,8 +64,28 @@ foreach corner {slow fast} {
 
 set_thread_count $threads
 
-# Parasitic estimates, set once a design is loaded
-set rc_settings $platform/setRC.tcl
+# Parasitics by corner
+# Sign-off extracts with the platform's rules and then scales capacitance
+# by 1.12 at the slow corner (maximum RC) and by 0.88 at the fast corner
+# (minimum RC), resistance unchanged. The flow applies the same factors to
+# the platform's wire estimates and to its own extraction, so that its
+# slack matches sign-off's. Without them the freeze-4 layout read -0.056 ns
+# of setup in the flow and -0.661 ns in sign-off.
+set rc_settings flow/rc.tcl
+set rc_scale    [dict create slow 1.12 fast 0.88]
+
+# Extracted SPEF read once for each corner, with that corner's unit
+proc read_corner_spef {spef} {
+    foreach {corner scale} $::rc_scale {
+        set copy [file rootname $spef]_$corner.spef
+        set found [exec sed -n {/^\*C_UNIT 1 PF$/=} $spef]
+        if {[llength $found] != 1} {
+            error "$spef has no capacitance unit line of 1 PF"
+        }
+        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $copy
+        read_spef -corner $corner $copy
+    }
+}
 
 # Constraints
 # A name in the SDC that matches nothing stops the stage. The flow then
