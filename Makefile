@@ -129,3 +129,4 @@ clean-flow:
 
 include flow/backend.mk
 include flow/checks.mk
+include flow/handoff.mk
