@@ -47,7 +47,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=reset_dsp",
-      "+test=reset_cfg"
+      "+test=reset_cfg",
+      "+test=held_report"
     ]
   },
   "spec": "doc/specification.rst",

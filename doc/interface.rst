@@ -138,7 +138,7 @@ every register is reset by ``rst_dsp_n``. Writes to RO registers are ignored.
                                                   saturating
    0x070        INTERVAL    RO      0             [23:0] cycles between the starts of the last two searches
    0x074        LATENCY     RO      0             [23:0] largest number of cycles from a search start to the
-                                                  last report of that beam leaving
+                                                  last report of that search leaving
    0x078        COUNTS      RO      0             [15:0] searches completed, [31:16] reports sent, both
                                                   wrapping
    0x400 + 4i   ROOT[i]     RW      64 (i + 1)    [15:0] phase step of root entry i, for i = 0 to 63
@@ -149,7 +149,9 @@ before ``reg_ack`` rises. STATUS[7:0] shows a region as busy from the storing
 of its period's last sample until its refinement has finished. STATUS[8] is
 high while a search runs and while its candidate list waits for the
 refinement. The report queue level counts the reports that wait for
-``rep_ready``, at most eight.
+``rep_ready``, at most eight. LATENCY counts a report from the start of its
+own search, which is kept until the report leaves, even when the beam's next
+search has started meanwhile.
 
 4 Requests that meet
 ====================

@@ -443,6 +443,11 @@ leaves about 42,000 cycles after its search starts at 4 lanes (26,000 at 8),
 within the 48,000 allowed. The testbench's workload run measures 32,768 and
 42,131 cycles.
 
+A beam's next search can start while the last report of its previous search
+still waits in the report queue. The start time of every search is kept until
+that search's last report has left the queue, and LATENCY counts the report
+from it.
+
 7 Floorplan
 ===========
 

@@ -152,6 +152,10 @@ specification rule that each one covers.
                         INTERVAL again after one more search
    ``reset_cfg``        ``rst_cfg_n`` in mid-read while the DSP side runs a search, and a     R5
                         request in the first cycle after it ends
+   ``held_report``      three beams stored with ``rep_ready`` low, so that beam 2's last      latency of
+                        report waits for room in the full queue while beam 0's next period,   held reports
+                        noise only, is stored and searched, then ``rep_ready`` high in
+                        mid-search, with LATENCY and INTERVAL read as ranges
    ===================  ====================================================================  ===============
 
 The outcome of each run is fixed by its vectors. Where a register write meets
@@ -174,14 +178,50 @@ and leaves in the next cycle. Its latency counted from the previous beam's
 search start would lie above the bounds of the LATENCY read at every latency
 set.
 
+The ``held_report`` run reaches the case in which a beam's next search starts
+while the last report of its previous search still waits in the report queue.
+With ``rep_ready`` low, beam 0's one report, beam 1's four and three of beam
+2's fill the queue, and beam 2's last report waits to enter it. Beam 0's next
+period is stored and searched meanwhile, and at 4 lanes ``rep_ready`` rises
+about 15,000 cycles into that search. The LATENCY read checks that every report
+is counted from the start of its own search, because a latency counted from
+beam 0's second start, or from beam 2's start, would lie far below its bounds.
+
 A ROOT read waits only when it meets one of the correlator's two table reads
 of a root pair, which take two cycles in every 1,024 at 4 lanes. The 960 ROOT
 reads of ``registers`` cover both searches, so that a few of them wait. Which
 reads wait depends on the phase between the clocks and on the hardware latency,
 and the expected values do not.
 
-Two behaviours of the search statistics are not reached by any run. The
-interval count saturates only after 2^24 cycles without a search start, which
-would take minutes of simulation. The reset value of that count reaches no
-output, because the first search after a reset reloads it before INTERVAL is
-first loaded.
+4 Surviving mutants
+===================
+
+Two mutants of the sign-off draw survive every run. Both lie in the search
+statistics of ``prd_sequencer.sv``. They are listed in the next table, and the
+reasons that no run catches them follow it.
+
+.. table:: Surviving mutants
+
+   ======  ==========  ===================================================  =========================
+   Number  Line        Change                                               Effect
+   ======  ==========  ===================================================  =========================
+   22      246         ``last_leaves`` inverted as the condition that       LATENCY one cycle low
+                       loads ``leave_time``
+   102     170         ``since_start != '1`` stuck at 1                     interval count wraps
+                                                                            instead of saturating
+   ======  ==========  ===================================================  =========================
+
+With mutant 22, ``leave_time`` is loaded in every cycle except the one in
+which a last report leaves, so it holds the count of the cycle before and every
+latency reads one cycle low. No port shows when a search starts. The exact
+LATENCY therefore depends on internal latencies that the vectors must not fix,
+and it is read only within the bounds given in section 3.
+
+Mutant 102 shows only after 2^24 cycles without a search start, which is
+146 ms of clk_dsp time and two to three minutes of simulation at the speed of
+the other runs. One such run would exceed the 40 s allowed for all runs together, and
+gate-level simulation repeats every run eight times. The count cannot be
+forced instead, because the testbench must not reach inside the design.
+
+The reset value of the interval count reaches no output, because the first
+search after a reset reloads it before INTERVAL is first loaded.

@@ -322,6 +322,34 @@ def reset_cfg():
     return run
 
 
+def held_report():
+    generator = np.random.default_rng(1008)
+    run = sc.Scenario("held_report")
+    run.write_setup(reg.THRESHOLD, 0x0800)
+
+    # With rep_ready low, beam 0's one report and beam 1's four fill the queue
+    # with three of beam 2's, and beam 2's last report waits to enter it.
+    # Beam 0's next period is searched meanwhile, and rep_ready rises during
+    # that search at 4 lanes. A latency counted from its start, or from beam
+    # 2's start, would lie far below the bounds of the LATENCY read.
+    run.act(sc.REP_READY_LOW)
+    periods = {
+        0: mixture(generator, [(24, 15, 45, 160)], 10),
+        1: mixture(generator, [(3, 21, 30, 240), (16, 5, 30, -410), (34, 60, 30, 90), (51, 8, 30, -170)], 5),
+        2: mixture(generator, [(7, 44, 30, -20), (22, 2, 30, 330), (39, 17, 30, -260), (57, 73, 30, 460)], 5),
+    }
+    run.burst(periods, FIRST_IDLE)
+    run.pause(46000)
+    run.burst({0: preamble.words(preamble.noise(generator, 30))}, 0)
+    run.pause(65000)
+    run.act(sc.REP_READY_HIGH)
+    run.act(sc.WAIT_IDLE, at_end=True)
+    run.act(sc.READ_RANGE, reg.LATENCY, at_end=True)
+    run.act(sc.READ_RANGE, reg.INTERVAL, at_end=True)
+    read_registers(run, range(3))
+    return run
+
+
 RUNS = {
     "workload": workload,
     "beams": beams,
@@ -330,6 +358,7 @@ RUNS = {
     "registers": registers,
     "reset_dsp": reset_dsp,
     "reset_cfg": reset_cfg,
+    "held_report": held_report,
 }
 
 

@@ -30,10 +30,11 @@ module prd_sequencer (
     input  logic             release_valid,
     input  logic [2:0]       release_beam,
 
+    input  logic             queued_last,
+    input  logic [2:0]       queued_beam,
     input  logic             rep_valid,
     input  logic             rep_ready,
     input  logic             rep_last,
-    input  logic [2:0]       rep_beam,
 
     output logic [23:0]      interval,
     output logic [23:0]      latency,
@@ -179,6 +180,9 @@ module prd_sequencer (
     // report leaves more than 2^24 cycles after its start reads short.
     logic [23:0] now;
     logic [23:0] start_time [8];
+    logic [23:0] queued_start [8];
+    logic [2:0]  queued_head;
+    logic [2:0]  queued_tail;
     logic        last_leaves;
     logic        leave_valid;
     logic [23:0] leave_time;
@@ -202,6 +206,31 @@ module prd_sequencer (
         end
     end
 
+    // A beam's next search can start once its last report has entered the
+    // report queue, while that report may still wait there. The start time
+    // is therefore copied when the last report enters the queue, into a
+    // list kept in queue order, and read back when that report leaves.
+    // The queue holds eight reports, so eight entries suffice.
+    always_ff @(posedge clk) begin
+        if (queued_last) begin
+            queued_start[queued_tail] <= start_time[queued_beam];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queued_head <= '0;
+            queued_tail <= '0;
+        end else begin
+            if (queued_last) begin
+                queued_tail <= queued_tail + 3'd1;
+            end
+            if (last_leaves) begin
+                queued_head <= queued_head + 3'd1;
+            end
+        end
+    end
+
     // The start time is selected in one cycle and subtracted in the next, to
     // keep the beam select off the 24-bit subtraction's carry path.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -216,7 +245,7 @@ module prd_sequencer (
             leave_valid <= last_leaves;
             if (last_leaves) begin
                 leave_time  <= now;
-                leave_start <= start_time[rep_beam];
+                leave_start <= queued_start[queued_head];
             end
 
             elapsed_valid <= leave_valid;

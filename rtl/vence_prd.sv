@@ -251,6 +251,10 @@ module vence_prd #(
     logic        release_valid;
     logic [2:0]  release_beam;
     logic        rep_last;
+    logic        report_valid;
+    logic        report_ready;
+    logic [63:0] report_data;
+    logic        report_last;
 
     prd_sequencer u_sequencer (
         .clk              (clk_dsp),
@@ -275,10 +279,11 @@ module vence_prd #(
         .cand_beam        (cand_beam),
         .release_valid    (release_valid),
         .release_beam     (release_beam),
+        .queued_last      (report_valid && report_ready && report_last),
+        .queued_beam      (report_data[63:61]),
         .rep_valid        (rep_valid),
         .rep_ready        (rep_ready),
         .rep_last         (rep_last),
-        .rep_beam         (rep_data[63:61]),
         .interval         (interval),
         .latency          (latency),
         .counts           (counts)
@@ -349,10 +354,6 @@ module vence_prd #(
     // Refinement and reports
     // ------------------------------------------------------------------------
 
-    logic        report_valid;
-    logic        report_ready;
-    logic [63:0] report_data;
-    logic        report_last;
 
     prd_refine u_refine (
         .clk            (clk_dsp),

@@ -310,6 +310,36 @@ def test_lone_report_latency_range_excludes_the_previous_start():
         assert leave - previous_start > high
 
 
+def test_held_reports_are_counted_from_their_own_starts():
+    run = gen_cases.held_report()
+    ready = next(index for index, action in enumerate(run.actions) if action.code == sc.REP_READY_HIGH)
+    for corner, outcome in block.play(run):
+        low, high = range_reads(run, outcome, reg.LATENCY)[0]
+        latencies = [leave - start for _, start, leave in outcome.finished]
+        assert [beam for beam, _, _ in outcome.searches] == [0, 1, 2, 0]
+        assert [len(result.reports) for _, _, result in outcome.searches] == [1, 4, 4, 0]
+        assert [beam for beam, _, _ in outcome.finished] == [0, 1, 2]
+        assert low <= max(latencies) == latencies[0] <= high
+
+        # Beam 0's report is held past its next search start, and the reports
+        # of all three beams leave after rep_ready rises.
+        raised = outcome.action_times[ready]
+        next_start = outcome.searches[-1][1]
+        assert next_start + block.MARGIN < raised
+        assert all(raised < leave for _, _, leave in outcome.finished)
+        for _, start, leave in outcome.finished:
+            assert leave - next_start < low and leave - start < high
+        assert outcome.finished[0][2] - outcome.searches[2][1] < low
+
+        # Beam 2's last report is ready while the eight before it fill the
+        # queue of the block as built.
+        assert sum(len(result.reports) for _, _, result in outcome.searches) - 1 == block.QUEUE_DEPTH
+        ready_time = (outcome.searches[2][1] + corner.search_cycles + corner.select_delay
+                      + corner.repetition_cycles + 4 * corner.candidate_cycles)
+        if corner.extra_slots == 0:
+            assert ready_time + block.MARGIN < raised
+
+
 def test_root_reads_fall_in_both_searches():
     run = gen_cases.registers()
     first = max(index for index, action in enumerate(run.actions) if action.address == reg.COUNTS) + 1
