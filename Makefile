@@ -41,7 +41,7 @@ endef
 # partial one as current.
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE synth floorplan place flow-ci ci check-floorplan early picture clean-flow
+.PHONY: FORCE synth floorplan place flow-ci ci check-floorplan early picture unit-map clean-flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -95,6 +95,14 @@ early: $(BUILD)/3_place.odb
 
 picture: $(BUILD)/3_place.odb
 	python3 flow/picture.py $(BUILD)/3_place.def $(BUILD)/3_place.png
+
+# Placed cells coloured by unit, the ingress on top
+UNIT_ODB ?= $(BUILD)/3_place.odb
+
+unit-map: $(UNIT_ODB) flow/units.tcl flow/unit_map.py
+	UNIT_ODB=$(UNIT_ODB) UNIT_TABLE=$(basename $(UNIT_ODB))_units.txt \
+	    openroad -threads $(THREADS) -no_init -no_splash -exit flow/units.tcl > $(BUILD)/logs/units.log 2>&1
+	python3 flow/unit_map.py $(basename $(UNIT_ODB))_units.txt $(basename $(UNIT_ODB))_units.png
 
 flow-ci: place check-floorplan early
 

@@ -67,8 +67,24 @@ foreach port [get_ports scan_in*] {
         -location [list [expr {$track_x * round($out_x / $track_x)}] $die_ly] -force_to_die_boundary
 }
 
-# Samples on the west edge
-set_io_pin_constraint -pin_names [get_ports s_axis_*] -region left:*
+# Samples
+# The sample pins form one ordered group on the west edge just above the
+# feedthrough inputs, so that the ingress, placed beside the corridor, is
+# reached by one short bundle.
+set sample_pins {}
+for {set i 0} {$i < 16} {incr i} {
+    lappend sample_pins s_axis_tdata\[$i\]
+}
+for {set i 0} {$i < 3} {incr i} {
+    lappend sample_pins s_axis_tuser\[$i\]
+}
+lappend sample_pins s_axis_tvalid s_axis_tready
+set sample_y [expr {$corridor_mid + ($feed_bits / 2.0 + 8) * $feed_pitch}]
+foreach pin $sample_pins {
+    set y [expr {$track_y * round($sample_y / $track_y)}]
+    place_pin -pin_name $pin -layer $horizontal_pin_layer -location [list $die_lx $y] -force_to_die_boundary
+    set sample_y [expr {$sample_y + $feed_pitch}]
+}
 
 # Reports, register port, resets and scan controls on the middle third of the south edge
 set middle_lx [expr {$die_lx + ($die_ux - $die_lx) / 3.0}]
