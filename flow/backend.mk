@@ -77,10 +77,6 @@ $(BUILD)/6_final.odb: $(BUILD)/6_final.gds
 
 finish: $(BUILD)/6_final.gds
 
-$(BUILD)/layout.png: $(BUILD)/6_final.gds flow/picture.py
-	python3 flow/picture.py $(BUILD)/6_final.def $@
-
-final: finish $(BUILD)/layout.png
 
 # ----------------------------------------------------------------------------
 # ECO round on the final database
@@ -94,7 +90,14 @@ $(BUILD)/eco.stamp: $(BUILD)/finish.stamp $(ECO_INPUTS) FORCE
 $(BUILD)/7_eco.gds: $(BUILD)/eco.stamp $(BUILD)/6_final.gds
 	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
 
+$(BUILD)/7_eco.odb: $(BUILD)/7_eco.gds
+
 eco: $(BUILD)/7_eco.gds
+
+$(BUILD)/layout.png: $(BUILD)/7_eco.gds flow/picture.py
+	python3 flow/picture.py $(BUILD)/7_eco.def $@
+
+final: eco $(BUILD)/layout.png
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -7,7 +7,6 @@ include flow/config.mk
 
 SHELL        := /bin/bash
 CHECKS       := build/checks
-FINAL_ODB    ?= $(BUILD)/6_final.odb
 GRT_LOG      ?= $(BUILD)/logs/5_1_grt.log
 SIGNOFF_OUT  ?= build/signoff/full
 TECH_LEF     ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef

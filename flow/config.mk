@@ -7,3 +7,6 @@ DESIGN       := vence_prd
 BUILD        := build/flow
 DESIGN_JSON  ?= design.json
 THREADS      := 4
+
+# The database that sign-off and the hand-off read, written by the ECO stage
+FINAL_ODB    ?= $(BUILD)/7_eco.odb

@@ -24,68 +24,107 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 set block [ord::get_db_block]
 
+# Extracted parasitics, one scaled copy for each corner
+# A net or pin that the database lacks stops the stage, because it means
+# the SPEF belongs to another layout.
+proc read_checked_spef {spef} {
+    utl::teeStringBegin
+    read_corner_spef $spef
+    if {[string match "*WARNING STA*" [utl::teeStringEnd]]} {
+        error "$spef does not match the database"
+    }
+}
+
+# Signature of each instance, to find what repair changed
+proc instance_signatures {} {
+    set signatures {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set signatures [$inst getName] \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $signatures
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 remove_fillers
+
+# The router restores its routes from the stored guides, whose segments
+# need not end at a pin's position. Removing a buffer joins two such routes
+# at its pins and stops with GRT-0703, so repair keeps every buffer.
 global_route -start_incremental
+set before [instance_signatures]
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Clock gate outputs
-# The gate is a weak cell. Where its output net spans more than 200 um, the
-# gated clock arrives late with a slow edge (1.1 ns and 1.4 ns of slew at
-# the slow corner on a 900 um route), so a buffer beside the gate drives the
-# wire.
-foreach inst [$block getInsts] {
-    set output [$inst findITerm GCLK]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set xs {}
-    set ys {}
-    foreach iterm [[$output getNet] getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-    if {$span < 200.0} continue
-    lassign [$inst getLocation] x y
-    insert_buffer -net [get_nets -of_objects [get_pins [$inst getName]/GCLK]] -buffer_cell sg13g2_buf_8 \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name [$inst getName]_drive -net_name [$inst getName]_gclk
-}
-
-# ----------------------------------------------------------------------------
 # Parasitics
-# ----------------------------------------------------------------------------
+# Every net keeps the extraction of the routed database that the finishing
+# stage wrote beside it. Extracting here would strip the router's patches
+# from the wires that are written back. Nets that repair adds or changes
+# are estimated from their new global routes.
+estimate_parasitics -global_routing
+read_checked_spef $build/6_final.spef
 
-# Nets that repair adds or changes are estimated from placement, because
-# the stored global routes no longer match the routed nets. Every other net
-# keeps sign-off's own extraction, one file for each corner, so that the
-# repair sees sign-off's slack within about 50 ps. ECO_SPEF names one file
-# for both corners instead, such as the flow's extraction of the final
-# database.
-estimate_parasitics -placement
-if {[info exists ::env(ECO_SPEF)]} {
-    read_spef $::env(ECO_SPEF)
-} else {
-    set signoff_parasitics build/signoff/full/parasitics
-    foreach corner {slow fast} {
-        set spef [lindex [glob -nocomplain $signoff_parasitics/*$corner*.spef] 0]
-        if {$spef eq ""} {
-            error "no sign-off parasitics for the $corner corner in $signoff_parasitics"
-        }
-        read_spef -corner $corner $spef
+# Nets that extraction leaves open
+# A pin that the router reaches only through a patch, which extraction
+# drops, leaves its net partly annotated, and sign-off fails it (run
+# close-1: one tie net of SRAM test pins). Such nets lose their wires and
+# are routed again below.
+utl::teeStringBegin
+report_parasitic_annotation -report_unannotated
+set annotation [split [utl::teeStringEnd] \n]
+set open_nets {}
+set partial 0
+foreach line $annotation {
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+        set partial 1
+    } elseif {$partial && [regexp {^ (\S+)$} $line -> driver]} {
+        lappend open_nets [[sta::sta_to_db_net [get_nets -of_objects [get_pins $driver]]] getName]
     }
 }
+puts "ECO: [llength $open_nets] nets with open parasitics: $open_nets"
 
-repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.05
+# Slew and capacitance are repaired with a 25% margin, because the SRAM
+# inputs allow 20% less slew at the typical corner, which the flow does not
+# load, than at the slow one.
+repair_design -slew_margin 25 -cap_margin 25
+
+# SRAM data outputs
+# repair_design leaves an SRAM output over its 64 fF limit where the
+# read-data register stands 300 um away, so a buffer at the pin drives
+# every such wire over 200 um. This follows repair_design, which readies
+# the legalizer that insert_buffer calls (ahead of it, insert_buffer
+# crashes there).
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach output [$inst getITerms] {
+        if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
+        lassign [$output getAvgXY] found x y
+        set span 0.0
+        foreach iterm [[$output getNet] getITerms] {
+            lassign [$iterm getAvgXY] found load_x load_y
+            set span [expr {max($span, (abs($load_x - $x) + abs($load_y - $y)) / 1000.0)}]
+        }
+        if {$span < 200.0} continue
+        insert_buffer -net [get_nets [[$output getNet] getName]] -buffer_cell sg13g2_buf_2 \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name sram_drive_$sram_buffers -net_name sram_output_$sram_buffers
+        incr sram_buffers
+    }
+}
+puts "ECO: $sram_buffers SRAM outputs buffered"
+
+# On the freeze-4 layout, margins of 0.05 ns left one setup endpoint at
+# -0.026 ns and the SRAM address hold at +0.005 ns once the repaired nets
+# were routed and extracted, so both margins are larger.
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.08
 
 # Only new and resized cells move. Everything else is locked while the
 # placement is legalized and released afterwards.
@@ -103,26 +142,32 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins were added, resized or moved lose their wires, so that
-# the router lays them again from new guides.
+# Nets on added, resized, moved or reconnected cells lose their wires, so
+# that the router lays them again from new guides.
+set after [instance_signatures]
 set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+foreach {this other} [list $before $after $after $before] {
+    dict for {name signature} $this {
+        if {[dict exists $other $name] && [dict get $other $name] eq $signature} continue
+        foreach net_name [lindex $signature 3] {
+            dict set touched $net_name 1
         }
     }
 }
-dict for {name net} $touched {
+foreach net_name $open_nets {
+    dict set touched $net_name 1
+}
+set rewired 0
+foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr rewired
     }
 }
-puts "ECO: [dict size $touched] nets to reroute"
+puts "ECO: [expr {[dict size $after] - [dict size $before]}] cells added, $rewired nets to reroute"
 
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 detailed_route -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
@@ -132,6 +177,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
     detailed_route -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
+check_antennas -report_file $build/reports/7_eco_antennas.rpt
 
 # ----------------------------------------------------------------------------
 # Fill and views
@@ -144,25 +190,60 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
+# New nets named like an instance would read back from SPEF as its pins.
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+    }
+}
+
 write_db  $build/7_eco.odb
 write_def $build/7_eco.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/7_eco.v
 
-# Extracted slack, after the database is written
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+# Extraction comes after the database is written, because it drops the
+# router's patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/7_eco.spef
-read_spef  $build/7_eco.spef
+read_checked_spef $build/7_eco.spef
+
+set markers 0
+set handle [open $build/reports/7_eco_drc.rpt]
+foreach line [split [read $handle] \n] {
+    if {[string match "*violation type*" $line]} {
+        incr markers
+    }
+}
+close $handle
+
 utl::redirectFileBegin $build/reports/7_eco.rpt
+puts "Capacitance scaled by 1.12 at slow and 0.88 at fast"
+report_design_area
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     puts [format "%-5s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %8.3f ns" $corner \
         [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
         [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
 }
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 3 -format end
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 -format end
+puts "Router markers: $markers"
+check_antennas
+foreach corner {slow fast} {
+    puts "\n$corner corner"
+    report_check_types -scenes $corner -max_slew -max_capacitance -violators
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+        -fields {slew cap fanout} -digits 3
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 3
+}
 utl::redirectFileEnd
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
 
 # KLayout finds the LEF views relative to the DEF's folder.
 set lyt $build/vence_prd.lyt

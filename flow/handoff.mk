@@ -6,7 +6,6 @@
 include flow/config.mk
 
 SHELL        := /bin/bash
-FINAL_ODB    ?= $(BUILD)/6_final.odb
 FINAL_GDS    := $(FINAL_ODB:.odb=.gds)
 HANDOFF      := build/handoff
 VIEWS        ?= views
