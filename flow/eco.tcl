@@ -5,8 +5,13 @@
 
 source flow/setup.tcl
 
+# The caller names the database to repair and the one to write, so that a
+# second round can start from the first one's result.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_final"}]
+set eco_to   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
+
 file mkdir $build/reports
-read_db $build/6_final.odb
+read_db $build/$eco_from.odb
 source $rc_settings
 set ::clock_tree_built 1
 read_constraints flow/sdc/func.sdc
@@ -68,7 +73,7 @@ set before [instance_signatures]
 # from the wires that are written back. Nets that repair adds or changes
 # are estimated from their new global routes.
 estimate_parasitics -global_routing
-read_checked_spef $build/6_final.spef
+read_checked_spef $build/$eco_from.spef
 
 # Nets that extraction leaves open
 # A pin that the router reaches only through a patch, which extraction
@@ -169,15 +174,15 @@ foreach net_name [dict keys $touched] {
 }
 puts "ECO: [expr {[dict size $after] - [dict size $before]}] cells added, $rewired nets to reroute"
 
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-detailed_route -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+global_route -end_incremental -congestion_report_file $build/reports/congestion_$eco_to.rpt
+detailed_route -output_drc $build/reports/${eco_to}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Rerouted long nets can break the antenna rules again.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
-    detailed_route -output_drc $build/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $build/reports/${eco_to}_drc.rpt -droute_end_iter 64 -verbose 1
 }
-check_antennas -report_file $build/reports/7_eco_antennas.rpt
+check_antennas -report_file $build/reports/${eco_to}_antennas.rpt
 
 # ----------------------------------------------------------------------------
 # Fill and views
@@ -197,9 +202,9 @@ foreach net [$block getNets] {
     }
 }
 
-write_db  $build/7_eco.odb
-write_def $build/7_eco.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/7_eco.v
+write_db  $build/$eco_to.odb
+write_def $build/$eco_to.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/$eco_to.v
 
 # ----------------------------------------------------------------------------
 # Extracted timing
@@ -209,11 +214,11 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # router's patches.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_eco.spef
-read_checked_spef $build/7_eco.spef
+write_spef $build/$eco_to.spef
+read_checked_spef $build/$eco_to.spef
 
 set markers 0
-set handle [open $build/reports/7_eco_drc.rpt]
+set handle [open $build/reports/${eco_to}_drc.rpt]
 foreach line [split [read $handle] \n] {
     if {[string match "*violation type*" $line]} {
         incr markers
@@ -221,7 +226,7 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-utl::redirectFileBegin $build/reports/7_eco.rpt
+utl::redirectFileBegin $build/reports/$eco_to.rpt
 puts "Capacitance scaled by 1.12 at slow and 0.88 at fast"
 report_design_area
 foreach corner {slow fast} {
@@ -256,10 +261,10 @@ exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
 set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 exec klayout -zz \
     -rd design_name=$design \
-    -rd in_def=$build/7_eco.def \
+    -rd in_def=$build/$eco_to.def \
     -rd "in_files=$platform/gds/sg13g2_stdcell.gds $sram_views/gds/$sram.gds" \
     -rd seal_file= \
-    -rd out_file=$build/7_eco.gds \
+    -rd out_file=$build/$eco_to.gds \
     -rd tech_file=$lyt \
     -rd layer_map= \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr

@@ -62,6 +62,7 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/func_views.sd
 	@test -s $@ || { echo "$@ not written, see $(HANDOFF)/logs/model_$*.log"; exit 1; }
 
 $(HANDOFF)/$(DESIGN).gds: $(FINAL_GDS) $(FINAL_ODB)
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF)/sdc/%.sdc: flow/sdc/%.sdc
