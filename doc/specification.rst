@@ -507,28 +507,36 @@ and ``FIGURE report_latency_cycles`` (from LATENCY).
 10 Size
 =======
 
-The sizes below are those of the synthesized netlist at 4 lanes, before scan
-replacement, with the flow's mapping to the slow library (commit 1ae49bd).
+The requirements estimate about 33,000 placed cells. The measured size of the
+block at 4 lanes is about 59,000 placed cells, and this is the planned size
+from which the outline and the floorplan are derived. The table below gives
+the cells of each unit in the final layout of run close-1 (the RTL of commit
+2a9c00f), fill excluded, with the repair, hold and clock buffers that the
+layout added. Buffers of nets between units are counted at the top level.
 
-   =============================  ============================  ======  =====
-   Unit                           Instance                      Cells   Flops
-   =============================  ============================  ======  =====
-   Ingress                        ``u_ingress``                 5,869   1,949
-   Sample buffer (without SRAMs)  ``u_buffer``                  2,872   685
-   Detector                       ``u_correlator``              19,103  1,486
-   Select                         ``u_select``                  1,556   456
-   Refinement                     ``u_refine``                  10,373  1,560
-   Reports                        ``u_report_queue``            1,501   535
-   Control and root table         ``u_control``                 4,482   1,063
-   Sequencer                      ``u_sequencer``               1,870   453
-   Register port                  ``u_reg_port``                143     115
-   Feedthrough                    ``u_ft_west``, ``u_ft_east``  274     272
-   Reset synchronizers            ``u_reset_*``                 21      6
-   Total                          ``vence_prd``                 48,068  8,580
-   =============================  ============================  ======  =====
+   =================================================  ============================  ======
+   Unit                                               Instance                      Cells
+   =================================================  ============================  ======
+   Ingress                                            ``u_ingress``                 6,512
+   Sample buffer (without SRAMs)                      ``u_buffer``                  5,317
+   Detector                                           ``u_correlator``              19,629
+   Select                                             ``u_select``                  1,741
+   Refinement                                         ``u_refine``                  10,751
+   Reports                                            ``u_report_queue``            1,523
+   Control and root table                             ``u_control``                 5,217
+   Sequencer                                          ``u_sequencer``               2,836
+   Register port                                      ``u_reg_port``                167
+   Feedthrough                                        ``u_ft_west``, ``u_ft_east``  321
+   Reset synchronizers                                ``u_reset_*``                 21
+   Clock tree behind the unit clock gates             ``clkbuf_*_u_*``              2,354
+   Top level: clock tree, port buffers, ties, diodes  ``vence_prd``                 2,881
+   Total                                                                            59,270
+   =================================================  ============================  ======
 
-At 8 lanes the block synthesized to 69,968 cells and placed to 76,577, and at
-4 lanes to 50,982 and 57,061 (both before the Booth multipliers). 4 lanes came
-nearer the planned 33,000 placed cells, so ``LANES`` is 4. Neither setting
-comes near it, and no function was cut to get closer. The run record of the
-trial count gives the details.
+The synthesized netlist of the same RTL holds 47,955 cells, 8,775 of them
+flops.
+Run freeze-4 placed 53,774 cells and routed 59,023. At 8 lanes the block
+synthesized to 69,968 cells and placed to 76,577, and at 4 lanes to 50,982
+and 57,061 (both before the Booth multipliers). 4 lanes came nearer the
+estimate, so ``LANES`` is 4. Neither setting comes near it, and no function
+was cut to get closer. The run record of the trial count gives the details.

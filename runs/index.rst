@@ -9,9 +9,10 @@ Vence-PRD runs
 
 Each run of the flow that decided something is listed below, with the stage
 it reached. Slacks are at the slow corner in func mode, from the flow's own
-report at that stage or, for a run that reached sign-off, from sign-off, hold is the worse of the slow and fast corners, and the
-area is that of the placed cells and SRAMs. A
-record of the run gives its cause, fix and report lines.
+report at that stage or, for a run that reached sign-off, from sign-off.
+Hold is the worse of the slow and fast corners, and the area is that of the
+placed cells and SRAMs. A record of the run gives its cause, fix and report
+lines.
 
    ========  =======  =============  ========  ========  =========  ========  ================  ==========  ===========
    Run       Commit   Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC               Area (um2)  Record
@@ -21,4 +22,17 @@ record of the run gives its cause, fix and report lines.
    route-0   56fdfe9  GDS            -0.824    -43.213   -0.389     0         0 router markers  2,336,492   route_first
    booth-4   1ae49bd  global route   -0.250    -0.420    -0.073     0         n/a               2,304,165
    freeze-4  428769c  sign-off       -0.661    -35.22    -0.008     0         0                 2,294,265   freeze
+   close-1   c70770b  sign-off       +0.041    0         +0.062     0         0                 2,321,291   close
    ========  =======  =============  ========  ========  =========  ========  ================  ==========  ===========
+
+The global route of each run that reached detailed routing is given below:
+its overflow, and the routed length of the 512 read-data nets and of the nets
+inside the detector, from the global routes and from the detailed routes.
+
+   ========  ========  ======================  ========================  =====================  =======================
+   Run       Overflow  Read data, global (um)  Read data, detailed (um)  Detector, global (um)  Detector, detailed (um)
+   ========  ========  ======================  ========================  =====================  =======================
+   route-0   0         not measured            not measured              not measured           not measured
+   freeze-4  0         292,320                 278,051                   1,024,798              708,973
+   close-1   0         254,700                 240,211                   1,030,435              718,046
+   ========  ========  ======================  ========================  =====================  =======================
