@@ -92,17 +92,10 @@ $(BUILD)/7_eco.gds: $(BUILD)/eco.stamp $(BUILD)/6_final.gds
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.gds
 
-# A second round starts from the first one's extraction, where the nets
-# that the first round rerouted have their routed parasitics.
-$(BUILD)/8_eco.gds: $(BUILD)/7_eco.gds
-	$(call run_stage,8_eco,ECO_FROM=7_eco ECO_TO=8_eco $(OPENROAD) flow/eco.tcl)
+eco: $(BUILD)/7_eco.gds
 
-$(BUILD)/8_eco.odb: $(BUILD)/8_eco.gds
-
-eco: $(BUILD)/8_eco.gds
-
-$(BUILD)/layout.png: $(BUILD)/8_eco.gds flow/picture.py
-	python3 flow/picture.py $(BUILD)/8_eco.def $@
+$(BUILD)/layout.png: $(BUILD)/7_eco.gds flow/picture.py
+	python3 flow/picture.py $(BUILD)/7_eco.def $@
 
 final: eco $(BUILD)/layout.png
 

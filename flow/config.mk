@@ -9,4 +9,4 @@ DESIGN_JSON  ?= design.json
 THREADS      := 4
 
 # The database that sign-off and the hand-off read, written by the ECO stage
-FINAL_ODB    ?= $(BUILD)/8_eco.odb
+FINAL_ODB    ?= $(BUILD)/7_eco.odb

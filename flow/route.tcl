@@ -172,11 +172,12 @@ foreach {group count length} [detector_lengths global] {
 }
 close $log
 
-# The routed estimate of the clock wires to the edge strips reads up to
-# 0.26 ns of hold miss at the west inputs that extraction of the routed clock
-# removed (run freeze-4), so hold is judged here with that allowance.
+# The estimate of the SRAM clock branch here gave a lead of 0.184 ns at the
+# fast corner where the routed layout of run close-1 gave 0.390 ns, so hold
+# at the SRAM inputs reads up to 0.2 ns short (-0.062 ns in that run, met
+# at every SRAM pin once extracted). Hold is judged against -0.1 ns.
 set setup_floor -0.2
-set hold_floor  -0.3
+set hold_floor  -0.1
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     if {1e9 * [sta::worst_slack_scene $scene max] < $setup_floor || 1e9 * [sta::worst_slack_scene $scene min] < $hold_floor} {
