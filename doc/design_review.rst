@@ -78,7 +78,7 @@ each finding and whether it has passed on the design.
      - moderate
      - The SRAM clock pins lead the read-data registers by about 0.9 ns at the slow corner.
      - Hold at both corners in the sign-off timing check, hold cell count in the run record.
-     - Open. The lead is 0.861 ns at the slow corner after the clock tree of run freeze-4 and 0.753 ns extracted on run route-0. The SRAM inputs come from flops beside the macros, so the lead costs them no setup. Hold at the SRAM pins is not yet signed off.
+     - Closed. The lead is 0.895 ns at the slow corner after the clock tree of run close-1 and 0.836 ns routed (0.390 ns at the fast corner). The address, enable and write registers stand beside their SRAM pins, and hold at every SRAM pin passes in both modes at the slow, typical and fast corners in the sign-off run of close-1 (worst hold of the block +0.062 ns, fast).
 
 2 Second review
 ===============

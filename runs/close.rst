@@ -128,24 +128,44 @@ extraction.
 6 Sign-off
 ==========
 
-A whole ``signoff run`` with ``--record`` of the first ECO round's database
+A whole ``signoff run`` with ``--record`` of the ECO stage's database
 (``7_eco``), in both modes at the slow, typical and fast corners, passed 25
-checks: lock, design, size, bench, structure, placement, coverage, antenna,
-crossings, parasitics, grid, corners, equiv, macros, constrained, exceptions,
-sdc, gatesim, power, routing, mutants, ir, lvs, drc and goals. Slack passed in
-every mode and corner (setup +0.041 ns at slow, hold +0.062 ns at fast), and
-the RTL comparison passed, with 262 of 28,757 compare points resting on the
-random runs. The rows for slack, rtl and record in ``signoff/pending`` had
-nothing left to hold and were removed. Electrical (three pins, section 5) and
-clocks (4 clock pins at 159 ps against 150 ps at the typical corner) stayed
-open. The main figures were 50.0 mW on the workload, 0.18% static IR drop
-(2.16 mV), 46.0% utilization, 59,270 placed cells and 4,623,807 um of signal
-wire, and they were written to ``runs/signoff.csv``.
+checks and wrote the main figures to ``runs/signoff.csv``. Its only failures
+were the rows for slack, rtl and record in ``signoff/pending``, which had
+nothing left to hold and were removed. A second whole run of the same
+database passed 27 checks: lock, design, size, bench, structure, placement,
+coverage, antenna, crossings, parasitics, grid, corners, equiv, macros,
+constrained, exceptions, sdc, gatesim, power, routing, mutants, ir, rtl, lvs,
+drc, goals and record. Its only failure was the pending row for record, also
+removed, and electrical and clocks stayed open. DRC ran without the kit's
+extra rules, as a release of this size does.
+
+.. table:: Sign-off figures of close-1
+
+   ===================================  ==========================================
+   Figure                               Value
+   ===================================  ==========================================
+   Setup slack, slow (func, shift)      +0.041 ns
+   Hold slack, fast / typical / slow    +0.062 / +0.118 / +0.148 ns
+   Port registers from the mean, slow   0.282 ns (399 clk_dsp port registers)
+   Clock-pin slew, typical              158.9 ps on 4 of 8,775 pins (open)
+   Slew and capacitance, slow           2 SRAM data inputs at 0.603 ns against
+                                        0.595 ns, 1 output at 304 fF (open)
+   RTL comparison                       passes, 262 of 28,757 points on random
+                                        runs
+   Power on the workload                50.0 mW, 16.1 mW of it in the clock
+   Static IR drop                       0.18% (2.16 mV)
+   Utilization, placed cells            46.0%, 59,270
+   Signal wire                          4,623,807 um
+   ===================================  ==========================================
 
 7 Not done
 ==========
 
-The global-route hold gate still reads -0.3 ns, the value that run freeze-4
-needed. This run passed it at -0.062 ns, and section 2 shows that the
-remaining difference at global route comes from the SRAM clock branch
-estimate. The clock-pin slew of the four leaves is not repaired by any stage.
+The clock-pin slew of four leaves is repaired by no stage. The three electrical
+misses come from nets that the ECO stage rerouted from global-route estimates;
+a second ECO round made one of them worse, and was not kept. The whole flow
+was not run from a clean checkout after the last commits (one ECO round, the
+global-route hold gate back at -0.1 ns). The global route alone was run again
+with the new gate from the same inputs, and it gave the same figures and
+passed the gate.

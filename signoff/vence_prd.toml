@@ -128,3 +128,15 @@ reason = "register addresses are byte addresses of 32-bit registers, and the two
 # outline. A release of over 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/vence_prd.lef"
+built     = "build/handoff/vence_prd.lef"
+
+[[rebuilt]]
+committed = "views/vence_prd_*.lib"
+built     = "build/handoff/vence_prd_*.lib"

@@ -10,70 +10,70 @@ downlink sample bus from west to east through two register stages. The
 detector runs on `clk_dsp` at 115 MHz (slow corner, 1.08 V, 125 C), and a
 register port runs on the asynchronous 25 MHz `cfg_clk`.
 
-![Routed layout of run freeze-4](doc/layout.png)
+![Routed layout of run close-1](doc/layout.png)
 
 ## Targets and results
 
 The table gives the specification's targets against the latest measured
 figures. Each figure names the run that made it; runs are listed in
-`runs/index.rst`. The block is not signed off: the whole `signoff run` of the
-frozen layout (run freeze-4) ends with SIGNOFF FAIL, and its misses stand in
-`signoff/pending`.
+`runs/index.rst`, and run close-1 is recorded in `runs/close.rst`. The block
+is not signed off. The whole `signoff run` of run close-1 passes 27 checks,
+slack and the RTL comparison among them, and leaves slew at three pins and
+clock-pin slew at four pins open, as `signoff/pending` lists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_dsp setup, slow corner | 8.695 ns (115 MHz), no negative slack | -0.661 ns, 126 endpoints in the ingress | freeze-4, sign-off |
-| Hold, every corner | no negative slack | -0.008 ns on 5 SRAM address pins (typical, fast) | freeze-4, sign-off |
-| SRAM clock lead (R9) | about 0.9 ns at the slow corner | 0.861 ns after the clock tree, 0.755 ns routed (0.312 ns fast) | freeze-4 |
-| Port registers near the mean clock arrival | within 500 ps | within 254 ps after the clock tree | freeze-4, clock tree |
+| clk_dsp setup, slow corner | 8.695 ns (115 MHz), no negative slack | +0.041 ns (func and shift) | close-1, sign-off |
+| Hold, every corner | no negative slack | +0.062 ns at the fast corner, +0.118 ns typical, +0.148 ns slow | close-1, sign-off |
+| Flow timing against sign-off | same worst paths within 2% of the period | the five worst setup (slow) and hold (fast) endpoints equal to the picosecond | close-1, routed before ECO |
+| SRAM clock lead (R9) | about 0.9 ns at the slow corner | 0.895 ns after the clock tree, 0.836 ns routed (0.390 ns fast) | close-1 |
+| Port registers near the mean clock arrival | within 500 ps | within 282 ps of the mean at slow, 188 ps typical, 160 ps fast | close-1, sign-off |
+| Clock-pin slew, typical corner | at most 150 ps | 158.9 ps on 4 of 8,775 pins (open) | close-1, sign-off |
+| Slew and capacitance | Liberty and SDC limits | two SRAM data inputs at 0.603 ns against 0.595 ns, one read-data output at 304 fF against 300 fF (open) | close-1, sign-off |
 | Search interval | at most 131,072/lanes cycles | 32,768 cycles at 4 lanes | bench `workload` |
 | Report latency | at most 48,000 cycles | 42,131 cycles | bench `workload` |
 | Lanes | 4 to 12, nearest 33,000 placed cells | 4 | trial count |
-| Placed cells | about 33,000 | 53,774 at placement, 59,023 routed | freeze-4 |
-| Utilization | 46% within one point | 45.5% routed | freeze-4, routed |
-| Outline | 2:1, long side east-west | core 3175.20 x 1587.60 um, frozen | freeze-4 |
-| Global-route overflow | 0 at release | 0 | freeze-4, global route |
-| Setup and hold in both modes at all corners, extracted | no negative slack | misses as above, both modes | freeze-4, sign-off |
-| Static IR drop | 3% per rail | 0.25% | freeze-4, sign-off |
-| Current density | DC limits of the technology LEF | worst 0.295 of the limit | freeze-4, `scripts/check_current.py` |
-| Scan shift, four-state reset, feedthrough latency | every chain, no unknown control output, exactly two cycles | 17 of 17 chains, 0 unknowns, 136 of 136 bits | freeze-4, own checks |
-| DRC and LVS | clean | both pass (DRC without the kit's extra rules, as a release) | freeze-4, sign-off |
-| Testbench, coverage, mutants | pass | pass, 99.8% lines, 99.2% branches, 29 of 30 and 19 of 20 mutants | `make function` |
+| Placed cells | about 33,000 (planned size corrected to about 59,000) | 59,270 routed, fill excluded | close-1, sign-off |
+| Utilization | 46% within one point | 46.0% | close-1, sign-off |
+| Outline | 2:1, long side east-west | die 3235.68 x 1617.84 um, frozen | close-1 |
+| Global-route overflow | 0 at release | 0 | close-1, global route |
+| Static IR drop | 3% per rail | 0.18% (2.16 mV) | close-1, sign-off |
+| Current density | DC limits of the technology LEF | see `runs/close.rst` | close-1, `scripts/check_current.py` |
+| Power on the workload | reported | 50.0 mW (16.1 mW in the clock) | close-1, sign-off |
+| Scan shift, four-state reset, feedthrough latency | every chain, no unknown control output, exactly two cycles | see `runs/close.rst` | close-1, own checks |
+| DRC and LVS | clean | both pass (DRC without the kit's extra rules, as a release) | close-1, sign-off |
+| RTL against the final netlist | every register | passes, 262 of 28,757 points resting on the random runs | close-1, sign-off |
+| Testbench, coverage, mutants | pass | 8 runs pass, 99.8% lines, 99.2% branches, 29 of 30 and 19 of 20 mutants | close-1, sign-off |
 
 ## Status
 
-The RTL is frozen at the outline given in the specification, and the block
-has been taken to a GDS and through one whole `signoff run`. It is not
-signed off.
+The RTL is frozen at the outline given in the specification. Since the
+freeze it has changed once, with a failing testbench run as the reason:
+LATENCY now counts each report from its own search start, even when the
+beam's next search starts while that report waits in the report queue.
 
-Every testbench run passes, and CI holds coverage and the mutant bars. The
-trial count set `LANES` to 4. Placed slow-corner WNS was -0.25 ns against the
--0.43 ns allowed at placement.
+Run close-1 took the frozen RTL from synthesis through one ECO round to a
+GDS. The flow's timing now equals sign-off's, because its estimates and its
+extraction carry sign-off's capacitance factors by corner. The ingress is
+placed compactly beside the west SRAM column, the registers on the SRAM
+inputs stand beside their pins, and synthesis keeps register arrays as named
+flops, so the RTL comparison passes. Setup and hold pass in both modes at
+every corner. Three pins remain just over the slew or capacitance limit on
+nets that the ECO round rerouted from estimates, and four clock pins reach
+158.9 ps against 150 ps at the typical corner. A second ECO round from the
+first one's extraction cleared the capacitance but left four SRAM data inputs
+over the slew limit, so the flow keeps one round.
 
-The frozen RTL on the frozen outline (run freeze-4) routed to a GDS with zero
-overflow, no router marker and no antenna violation, at 45.5% utilization.
-Its global route had stopped the flow on a hold estimate of -0.257 ns at the
-west feedthrough inputs, and detailed routing was started by hand. That miss
-did not survive extraction, and the flow now allows for it. The whole
-`signoff run` of this layout passed 25 checks, DRC, LVS, IR drop, gate
-simulation, equivalence and crossings among them. Setup (-0.661 ns), hold
-(-0.008 ns), clock-pin slew, and slew and capacitance miss in the ingress and
-on the SRAM address and read-data nets. The RTL-against-netlist proof finds
-746 registers that differ or have no partner, and no figure record exists yet
-(`runs/freeze.rst`). The project's own checks all pass on this layout. An
-earlier layout of older RTL (run route-0) is recorded in `runs/route_first.rst`.
+Two mutants survive, LATENCY one cycle low (22) and the saturation of the
+24-bit interval count after 2^24 idle cycles (102). The test plan gives the
+reasons.
 
-The placed cell count is well above the planned 33,000 at either lane count
-(run record `runs/trial_lanes.rst`), and no function was cut to reduce it.
+The hand-off views (`make handoff`) and `doc/integration.rst` exist. The
+committed LEF and Liberty models are built from the close-1 layout and held
+equal to the built ones by sign-off, and the integration notes still give the
+figures of run freeze-4. No release has been made.
 
-Two mutants survive, because no test that is independent of the hardware's
-latency can see them. Mutant 22 makes LATENCY read one cycle low, and mutant
-102 changes the saturation of a 24-bit counter after 2^24 idle cycles. LATENCY
-also reads short if a beam's next search starts before the last report of its
-previous period has left, which no run reaches.
-
-The runs are named in `runs/index.rst` with their commits. The testbench
-figures come from commit d5c230b.
+The runs are named in `runs/index.rst` with their commits.
 
 ## Tools
 
