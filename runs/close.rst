@@ -159,6 +159,20 @@ extra rules, as a release of this size does.
    Signal wire                          4,623,807 um
    ===================================  ==========================================
 
+7 Own checks and views
+======================
+
+``make -f flow/checks.mk own-checks`` on the same database and sign-off output
+passed all four. The four-state reset simulation judged 806 clock edges with
+no unknown control output. The scan shift simulation passed all 17 chains,
+with 8,775 of 8,775 flops on them. The worst supply segment carried 0.355 of
+the LEF's DC current limit. Global-route overflow was 0, all 217 clock gates
+took their test enable from ``scan_en``, and all 136 feedthrough bits passed
+exactly two unreset flops. ``make check-views`` passed on the views built
+from this layout: the LEF pins equal the database's, the Liberty models'
+port timing agrees with flat timing within the stated tolerance, and the
+netlist and both SPEF files equal those that sign-off compared.
+
 7 Not done
 ==========
 

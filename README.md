@@ -38,9 +38,9 @@ clock-pin slew at four pins open, as `signoff/pending` lists.
 | Outline | 2:1, long side east-west | die 3235.68 x 1617.84 um, frozen | close-1 |
 | Global-route overflow | 0 at release | 0 | close-1, global route |
 | Static IR drop | 3% per rail | 0.18% (2.16 mV) | close-1, sign-off |
-| Current density | DC limits of the technology LEF | see `runs/close.rst` | close-1, `scripts/check_current.py` |
+| Current density | DC limits of the technology LEF | worst 0.355 of the limit | close-1, `scripts/check_current.py` |
 | Power on the workload | reported | 50.0 mW (16.1 mW in the clock) | close-1, sign-off |
-| Scan shift, four-state reset, feedthrough latency | every chain, no unknown control output, exactly two cycles | see `runs/close.rst` | close-1, own checks |
+| Scan shift, four-state reset, feedthrough latency | every chain, no unknown control output, exactly two cycles | 17 of 17 chains (8,775 flops), 0 unknowns, 136 of 136 bits | close-1, own checks |
 | DRC and LVS | clean | both pass (DRC without the kit's extra rules, as a release) | close-1, sign-off |
 | RTL against the final netlist | every register | passes, 262 of 28,757 points resting on the random runs | close-1, sign-off |
 | Testbench, coverage, mutants | pass | 8 runs pass, 99.8% lines, 99.2% branches, 29 of 30 and 19 of 20 mutants | close-1, sign-off |
