@@ -176,7 +176,12 @@ netlist and both SPEF files equal those that sign-off compared.
 7 Not done
 ==========
 
-The clock-pin slew of four leaves is repaired by no stage. The three electrical
+The clock-pin slew of four registers is repaired by no stage. Each of them
+hangs directly on an upper net of the clk_dsp register tree (for example
+``clknet_5_13_0_clk_dsp_regs``, a buf_8 driving 8 sinks over 911 um of
+half-perimeter), so its edge arrives at the end of a long wire. A buffer near
+such sinks, inserted after the tree with ``insert_buffer -load_pins``, is the
+planned fix. The three electrical
 misses come from nets that the ECO stage rerouted from global-route estimates;
 a second ECO round made one of them worse, and was not kept. The whole flow
 was not run from a clean checkout after the last commits (one ECO round, the
