@@ -12,14 +12,14 @@ Vence-PRD integration notes
 
 ``vence_prd`` is a flat hard macro on IHP SG13G2 of 3235.68 um x 1617.84 um
 (5.235 mm2), with its origin at the lower left corner of the die. It contains
-eight 512x64 SRAMs and 59,023 standard cells (fill excluded). Unless another
-run is named, every figure in this document comes from run freeze-4, the
-frozen outline routed to GDS and taken through one whole sign-off run. The
-block is not signed off, and section 13 lists its misses.
+eight 512x64 SRAMs and 59,270 standard cells (fill excluded). Unless another
+run is named, every figure in this document comes from run close-1, the
+frozen outline routed to GDS, repaired in one ECO round and taken through a
+whole sign-off run. The block is not signed off, and section 13 lists its misses.
 
 The views below are built by ``make handoff`` into ``build/handoff/`` from the
 final database, which the make variable ``FINAL_ODB`` names
-(``build/flow/6_final.odb`` by default). The abstract and the two timing
+(``build/flow/7_eco.odb`` by default). The abstract and the two timing
 models are also committed under ``views/``.
 
 .. table:: Hand-off views
@@ -58,13 +58,13 @@ in um from the die origin.
    Group                  Pins   Edge    Layer  Position
    =====================  =====  ======  =====  ======================
    ``ft_in``              136    west    M3     y 753.48 to 866.88
-   ``s_axis_tdata``       16     west    M3     y 867.72 to 884.52
-   ``s_axis_tready``      1      west    M3     y 880.32
-   ``s_axis_tuser``       3      west    M3     y 881.16 to 882.84
-   ``s_axis_tvalid``      1      west    M3     y 883.68
+   ``s_axis_tdata``       16     west    M3     y 874.02 to 886.62
+   ``s_axis_tready``      1      west    M3     y 890.82
+   ``s_axis_tuser``       3      west    M3     y 887.46 to 889.14
+   ``s_axis_tvalid``      1      west    M3     y 889.98
    ``ft_out``             136    east    M3     y 753.48 to 866.88
-   ``scan_in``            17     south   M2     x 704.64 to 2739.36
-   ``scan_out``           17     south   M2     x 763.20 to 2976.00
+   ``scan_in``            17     south   M2     x 357.12 to 2257.44
+   ``scan_out``           17     south   M2     x 548.16 to 2474.88
    ``reg_addr``           12     south   M2     x 1079.04 to 1654.08
    ``reg_ack``            1      south   M2     x 1513.92
    ``scan_mode``          1      south   M2     x 1514.88
@@ -129,29 +129,29 @@ its own tree from its pin on the south edge. The next table gives the mean
 clock arrival at the block's registers, from sign-off, and the spread of the
 insertion delay that the timing models carry on their clock pins.
 
-.. table:: Clock insertion delay (freeze-4)
+.. table:: Clock insertion delay (close-1)
 
    ========  ======  ============  ====================
    Clock     Corner  Mean at regs  Model, min to max
    ========  ======  ============  ====================
-   clk_dsp   slow    3.443 ns      2.348 to 3.564 ns
-   clk_dsp   typ     2.158 ns
-   clk_dsp   fast    1.453 ns      0.998 to 1.574 ns
-   cfg_clk   slow    0.843 ns      0.666 to 0.740 ns
-   cfg_clk   typ     0.538 ns
-   cfg_clk   fast    0.361 ns      0.286 to 0.328 ns
+   clk_dsp   slow    3.565 ns      2.412 to 3.657 ns
+   clk_dsp   typ     2.235 ns
+   clk_dsp   fast    1.507 ns      1.014 to 1.599 ns
+   cfg_clk   slow    0.940 ns      0.771 to 0.846 ns
+   cfg_clk   typ     0.600 ns
+   cfg_clk   fast    0.404 ns      0.344 to 0.378 ns
    ========  ======  ============  ====================
 
-The registers at the ports are clocked within 0.234 ns of the mean at every
+The registers at the ports are clocked within 0.282 ns of the mean at every
 corner. The SRAM clock pins sit on an early branch of the clk_dsp tree, so
 that the read data reaches its registers in the same cycle. They lead the
-read-data registers by 0.755 ns at the slow corner and 0.312 ns at the fast
+read-data registers by 0.829 ns at the slow corner and 0.386 ns at the fast
 corner, which gives the low end of the model's clk_dsp range.
 
 The model's check and clock-to-output figures count from the clock pin of the
 block, with the insertion delay inside them. A top that launches into the
 block from registers with little clock latency must add hold delay, since
-several inputs need data held up to 2.3 ns after the edge at the slow corner
+several inputs need data held up to 2.45 ns after the edge at the slow corner
 (section 6).
 
 6 Port timing
@@ -166,43 +166,43 @@ which count from the block's clock pin with a zero input slew, no derate and
 a 15 fF load. A setup or hold figure is the time that data must be stable
 before or after the clock edge at the block's pin.
 
-.. table:: Port figures of the timing models (freeze-4)
+.. table:: Port figures of the timing models (close-1)
 
    ==================  ========  ================  ================  ================  ================
    Ports               Clock     Setup, slow       Hold, slow        Setup, fast       Hold, fast
    ==================  ========  ================  ================  ================  ================
-   ``s_axis_tdata``    clk_dsp   -2.174 to -1.974  2.053 to 2.270    -0.999 to -0.927  0.956 to 1.035
-   ``s_axis_tuser``    clk_dsp   -1.593 to -1.521  2.104 to 2.180    -0.751 to -0.720  0.969 to 1.003
-   ``s_axis_tvalid``   clk_dsp   -0.052 to 0.822   0.449 to 1.218    -0.333 to -0.064  0.418 to 0.674
-   ``ft_in``           clk_dsp   -2.167 to 0.926   -0.846 to 2.275   -0.937 to 0.112   -0.084 to 0.974
-   ``rep_ready``       clk_dsp   0.254 to 0.256    2.275 to 2.312    -0.144 to -0.141  0.999 to 1.010
-   ``scan_in[15:0]``   clk_dsp   -2.234 to -1.635  1.745 to 2.316    -1.003 to -0.767  0.798 to 1.042
-   ``reg_*`` inputs    cfg_clk   0.307 to 0.815    -0.397 to -0.081  0.109 to 0.276    -0.145 to 0.008
-   ``scan_in[16]``     cfg_clk   0.314 to 0.340    -0.236 to -0.228  0.118 to 0.122    -0.093 to -0.079
+   ``s_axis_tdata``    clk_dsp   -2.171 to -1.886  1.965 to 2.280    -1.021 to -0.908  0.937 to 1.058
+   ``s_axis_tuser``    clk_dsp   -2.174 to -1.935  2.012 to 2.281    -1.025 to -0.923  0.951 to 1.061
+   ``s_axis_tvalid``   clk_dsp   -1.978 to -1.862  2.048 to 2.180    -0.939 to -0.890  1.000 to 1.035
+   ``ft_in``           clk_dsp   -2.311 to -1.507  1.616 to 2.403    -1.011 to -0.718  0.749 to 1.048
+   ``rep_ready``       clk_dsp   -0.322 to -0.235  2.294 to 2.340    -0.348 to -0.310  1.014 to 1.029
+   ``scan_in[15:0]``   clk_dsp   -2.366 to -1.776  1.888 to 2.448    -1.062 to -0.836  0.865 to 1.101
+   ``reg_*`` inputs    cfg_clk   0.204 to 0.654    -0.360 to 0.083   0.066 to 0.224    -0.114 to 0.075
+   ``scan_in[16]``     cfg_clk   0.196 to 0.226    -0.118 to -0.114  0.063 to 0.066    -0.036 to -0.024
    ==================  ========  ================  ================  ================  ================
 
 The clock-to-output figures of the models are given in the next table, in ns.
 
-.. table:: Clock to output of the timing models (freeze-4)
+.. table:: Clock to output of the timing models (close-1)
 
    ==================  ========  ==============  ==============
    Ports               Clock     Slow            Fast
    ==================  ========  ==============  ==============
-   ``s_axis_tready``   clk_dsp   5.478 to 5.890  2.151 to 2.302
-   ``ft_out``          clk_dsp   3.597 to 4.878  1.539 to 2.018
-   ``rep_data``        clk_dsp   3.593 to 4.486  1.574 to 1.879
-   ``rep_valid``       clk_dsp   3.906 to 3.988  1.647 to 1.678
-   ``scan_out[15:0]``  clk_dsp   3.560 to 5.095  1.494 to 2.023
-   ``reg_ack``         cfg_clk   1.314 to 1.369  0.561 to 0.584
-   ``reg_rdata``       cfg_clk   1.189 to 1.465  0.517 to 0.611
-   ``scan_out[16]``    cfg_clk   1.354 to 1.402  0.562 to 0.580
+   ``s_axis_tready``   clk_dsp   4.888 to 5.142  1.977 to 2.071
+   ``ft_out``          clk_dsp   4.577 to 5.632  1.987 to 2.536
+   ``rep_data``        clk_dsp   3.793 to 4.288  1.662 to 1.826
+   ``rep_valid``       clk_dsp   3.967 to 4.051  1.674 to 1.707
+   ``scan_out[15:0]``  clk_dsp   3.728 to 4.535  1.551 to 1.865
+   ``reg_ack``         cfg_clk   1.374 to 1.422  0.595 to 0.614
+   ``reg_rdata``       cfg_clk   1.320 to 1.526  0.568 to 0.639
+   ``scan_out[16]``    cfg_clk   1.418 to 1.473  0.604 to 0.627
    ==================  ========  ==============  ==============
 
 The models are of func mode, in which ``scan_en`` and ``scan_mode`` are held
 at 0. Both appear as pins with their capacitance and no timing. The reset
 pins carry a setup figure only, which bounds the release against the clock
 at the reset synchronizers. The models carry no derate, so the top applies its own. The
-models also give the block's die area and its leakage (94.5 uW slow, 41.3 uW
+models also give the block's die area and its leakage (97.5 uW slow, 42.5 uW
 fast).
 
 7 Resets
@@ -221,15 +221,15 @@ domain.
 8 Scan
 ======
 
-Every flop is a scan flop, and the 8,580 flops form 17 chains. The next table
+Every flop is a scan flop, and the 8,775 flops form 17 chains. The next table
 gives the chains.
 
-.. table:: Scan chains (freeze-4)
+.. table:: Scan chains (close-1)
 
    ==========  ========  =====================  ================
    Chains      Clock     Ports                  Flops per chain
    ==========  ========  =====================  ================
-   0 to 15     clk_dsp   ``scan_in[15:0]``,     531
+   0 to 15     clk_dsp   ``scan_in[15:0]``,     543 or 544
                          ``scan_out[15:0]``
    16          cfg_clk   ``scan_in[16]``,       84
                          ``scan_out[16]``
@@ -240,7 +240,7 @@ both clocks at 25 MHz. ``scan_en`` selects the scan input of every flop and
 opens every clock gate. ``scan_mode`` bypasses the reset synchronizers, so
 that the reset pins drive the flops directly, and must be held still while
 shifting. Both are held at 0 in func mode. The scan shift simulation of the
-final netlist passed all 17 chains in run freeze-4.
+final netlist passed all 17 chains in run close-1.
 
 9 Feedthrough
 =============
@@ -248,7 +248,7 @@ final netlist passed all 17 chains in run freeze-4.
 The 136-bit downlink sample bus enters on ``ft_in`` at the west edge and
 leaves on ``ft_out`` at the east edge after exactly two clk_dsp cycles. The
 two register stages stand in the west and east edge strips and are not
-reset. All 136 bits passed exactly two flops in run freeze-4. The bus is
+reset. All 136 bits passed exactly two flops in run close-1. The bus is
 timed like any other clk_dsp port, with a 3.9 ns budget on each side.
 
 10 IR drop
@@ -257,9 +257,9 @@ timed like any other clk_dsp port, with a 3.9 ns budget on each side.
 The static IR-drop limit is 3% of the supply on each rail, and the drops of
 the block and of the levels above it add. The block takes 1% of it (12 mV at
 1.2 V) as its share, which leaves 2% for the chip grid and package. Fed at its
-TopMetal1 supply pins, the block dropped 2.99 mV (0.25%) on the workload in
-run freeze-4. The worst supply segment carried
-0.295 of the DC current limit of the technology LEF.
+TopMetal1 supply pins, the block dropped 2.16 mV (0.18%) on the workload in
+run close-1. The worst supply segment carried
+0.355 of the DC current limit of the technology LEF.
 
 11 Power
 ========
@@ -268,17 +268,17 @@ The next table gives the power of the testbench's workload on the final
 netlist with extracted parasitics, at the typical corner, with clk_dsp at
 115 MHz.
 
-.. table:: Power on the workload (freeze-4)
+.. table:: Power on the workload (close-1)
 
    ==================  =========
    Part                Power
    ==================  =========
-   Internal            30.51 mW
-   Switching           18.59 mW
-   Leakage             0.019 mW
-   Total               49.11 mW
-   of which clock      16.10 mW
-   of which SRAMs      1.10 mW
+   Internal            31.10 mW
+   Switching           18.91 mW
+   Leakage             0.020 mW
+   Total               50.04 mW
+   of which clock      16.09 mW
+   of which SRAMs      1.08 mW
    ==================  =========
 
 12 Registers
@@ -290,24 +290,22 @@ given in the interface specification (sections 1.3 and 3).
 13 Known misses
 ===============
 
-Run freeze-4 is not signed off. The misses below are open at the time of
+Run close-1 is not signed off. The misses below are open at the time of
 writing.
 
-.. table:: Open misses (freeze-4)
+.. table:: Open misses (close-1)
 
    ================================  =============================================================
    Miss                              Figure
    ================================  =============================================================
-   Setup, func mode, slow corner     -0.661 ns on 126 endpoints in the ingress
-   Hold, typical and fast corners    -0.008 ns on 5 SRAM address pins
-   Clock-pin slew, typical corner    341 ps on 58 pins behind the ingress clock gates
-   Slew on SRAM address paths        71 pins, worst 4.042 ns against 2.507 ns
-   Load on read-data registers       49 outputs above 300 fF, worst 420 fF
-   RTL against netlist registers     746 of 7,885 registers differ or have no partner
+   Clock-pin slew, typical corner    158.9 ps against 150 ps on 4 of 8,775 pins, on upper nets
+                                     of the clk_dsp register tree
+   Slew on SRAM data inputs, slow    0.603 ns against 0.595 ns at 2 pins (``A_DIN[30]`` of
+                                     banks 0 and 1)
+   Load on a read-data register      304 fF against 300 fF at 1 output, slow corner
    ================================  =============================================================
 
-The port figures in section 6 will move when the ingress and the edge-strip
-port registers are rebalanced.
+The port figures in section 6 can move when these misses are repaired.
 
 14 View checks
 ==============
@@ -325,14 +323,14 @@ and sign-off's output, and fails if any part fails or cannot run.
 - The hand-off netlist equals the one that sign-off wrote from the same
   database and compared, and the hand-off parasitics equal sign-off's.
 
-On run freeze-4, the comparison gave the figures of the next table. Each
+On run close-1, the comparison gave the figures of the next table. Each
 corner has 439 setup, 436 hold and 504 clock-to-output figures.
 
-.. table:: Models against flat timing (freeze-4)
+.. table:: Models against flat timing (close-1)
 
    ======  ===================  ===================  =========================
    Corner  Setup, worst         Hold, worst          Clock to output, worst
    ======  ===================  ===================  =========================
-   slow    -0.01 ps             0.01 ps              -1.8 ps (``rep_data[47]``)
-   fast    0.00 ps              0.01 ps              -1.8 ps (``rep_data[47]``)
+   slow    -0.01 ps             0.01 ps              -1.8 ps (``rep_data[18]``)
+   fast    0.00 ps              0.00 ps              -1.8 ps (``rep_data[18]``)
    ======  ===================  ===================  =========================

@@ -86,7 +86,7 @@ the clock tree on).
    Clock tree         58,650  n/a          +0.084 ns  +0.152, +0.088 ns      n/a
    Global route       59,039  n/a          -0.143 ns  +0.086, -0.062 ns      0
    Routed, extracted  59,065  46%          -0.675 ns  +0.127, -0.024 ns      n/a
-   ECO, first round   59,223  46%          +0.041 ns  +0.148, +0.062 ns      n/a
+   ECO, first round   59,270  46%          +0.041 ns  +0.148, +0.062 ns      n/a
    =================  ======  ===========  =========  =====================  ========
 
 The global routes of the 512 read-data nets add up to 254,700 um and their
@@ -145,7 +145,7 @@ extra rules, as a release of this size does.
    ===================================  ==========================================
    Figure                               Value
    ===================================  ==========================================
-   Setup slack, slow (func, shift)      +0.041 ns
+   Setup slack, slow (func, shift)      +0.041 ns, +0.730 ns
    Hold slack, fast / typical / slow    +0.062 / +0.118 / +0.148 ns
    Port registers from the mean, slow   0.282 ns (399 clk_dsp port registers)
    Clock-pin slew, typical              158.9 ps on 4 of 8,775 pins (open)
@@ -173,7 +173,7 @@ from this layout: the LEF pins equal the database's, the Liberty models'
 port timing agrees with flat timing within the stated tolerance, and the
 netlist and both SPEF files equal those that sign-off compared.
 
-7 Not done
+8 Not done
 ==========
 
 The clock-pin slew of four registers is repaired by no stage. Each of them

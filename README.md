@@ -23,7 +23,7 @@ clock-pin slew at four pins open, as `signoff/pending` lists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_dsp setup, slow corner | 8.695 ns (115 MHz), no negative slack | +0.041 ns (func and shift) | close-1, sign-off |
+| clk_dsp setup, slow corner | 8.695 ns (115 MHz), no negative slack | +0.041 ns in func, +0.730 ns in shift | close-1, sign-off |
 | Hold, every corner | no negative slack | +0.062 ns at the fast corner, +0.118 ns typical, +0.148 ns slow | close-1, sign-off |
 | Flow timing against sign-off | same worst paths within 2% of the period | the five worst setup (slow) and hold (fast) endpoints equal to the picosecond | close-1, routed before ECO |
 | SRAM clock lead (R9) | about 0.9 ns at the slow corner | 0.895 ns after the clock tree, 0.836 ns routed (0.390 ns fast) | close-1 |
