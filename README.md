@@ -70,8 +70,8 @@ reasons.
 
 The hand-off views (`make handoff`) and `doc/integration.rst` exist. The
 committed LEF and Liberty models are built from the close-1 layout and held
-equal to the built ones by sign-off, and the integration notes still give the
-figures of run freeze-4. No release has been made.
+equal to the built ones by sign-off, and the integration notes give the
+figures of run close-1. No release has been made.
 
 The runs are named in `runs/index.rst` with their commits.
 
