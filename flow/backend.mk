@@ -48,7 +48,7 @@ cts: $(BUILD)/4_cts.odb
 # Routing
 # ----------------------------------------------------------------------------
 
-ROUTE_INPUTS := flow/setup.tcl flow/route.tcl flow/sdc/func.sdc
+ROUTE_INPUTS := flow/setup.tcl flow/latency.tcl flow/clock_slew.tcl flow/route.tcl flow/sdc/func.sdc
 
 $(BUILD)/route.stamp: $(BUILD)/cts.stamp $(ROUTE_INPUTS) FORCE
 	$(stamp)
@@ -82,13 +82,19 @@ finish: $(BUILD)/6_final.gds
 # ECO round on the final database
 # ----------------------------------------------------------------------------
 
-ECO_INPUTS := flow/setup.tcl flow/eco.tcl flow/sdc/func.sdc
+ECO_INPUTS := flow/setup.tcl flow/clock_slew.tcl flow/eco.tcl flow/sdc/func.sdc
 
 $(BUILD)/eco.stamp: $(BUILD)/finish.stamp $(ECO_INPUTS) FORCE
 	$(stamp)
 
-$(BUILD)/7_eco.gds: $(BUILD)/eco.stamp $(BUILD)/6_final.gds
-	$(call run_stage,7_eco,ECO_FROM=6_final ECO_TO=7_eco $(OPENROAD) flow/eco.tcl)
+# The repair round fixes slew, capacitance, setup and hold. The electrical
+# round that follows only upsizes drivers near a limit in the repair
+# round's extraction, and writes the final database and GDS.
+$(BUILD)/7_1_eco.odb: $(BUILD)/eco.stamp $(BUILD)/6_final.gds
+	$(call run_stage,7_1_eco,ECO_MODE=repair ECO_GDS=0 ECO_FROM=6_final ECO_TO=7_1_eco $(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/7_eco.gds: $(BUILD)/7_1_eco.odb
+	$(call run_stage,7_eco,ECO_MODE=electrical ECO_FROM=7_1_eco ECO_TO=7_eco $(OPENROAD) flow/eco.tcl)
 
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.gds
 

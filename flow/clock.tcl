@@ -53,6 +53,56 @@ clock_tree_synthesis \
     -apply_ndr                     none \
     -repair_clock_nets
 
+# Sinks on upper tree nets
+# The tree builder hangs a few registers directly on upper nets of the
+# register tree. In run close-1 four such clock pins read 158.9 ps against
+# the 150 ps limit at typical, on nets of 740 to 930 um half-perimeter
+# driven by buf_8, the only misses among 8,775 clock pins. Where a tree net
+# that drives further tree buffers also drives sinks and is longer than a
+# leaf cluster can reach (300 um of half-perimeter, against the 50 um
+# cluster diameter), its sinks get a leaf buffer of their own at their
+# centre, so that no clock pin hangs on a long upper net. Leaf nets, whose
+# loads are all sinks, are left as built: a buffer would only delay them.
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_limit   300.0
+set leaf_count   0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        if {[$iterm isOutputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getName] in $tree_buffers} continue
+        lappend sinks [list $iterm $x $y]
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {[llength $sinks] == 0 || [llength $sinks] == $loads} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$span < $leaf_limit} continue
+    set x [expr {round([::tcl::mathop::+ 0 {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks]))}]
+    set y [expr {round([::tcl::mathop::+ 0 {*}[lmap sink $sinks {lindex $sink 2}]] / double([llength $sinks]))}]
+    set inst   [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] clock_leaf_$leaf_count]
+    set output [odb::dbNet_create $block clock_leaf_$leaf_count]
+    $output setSigType CLOCK
+    foreach sink $sinks {
+        [lindex $sink 0] connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "Leaf buffer clock_leaf_%d: %d sinks of %s (%.0f um) at %.1f %.1f um" \
+        $leaf_count [llength $sinks] [$net getName] $span [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr leaf_count
+}
+puts "Leaf buffers for sinks on upper tree nets: $leaf_count"
+detailed_placement
+
 # ----------------------------------------------------------------------------
 # Early SRAM branch
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@
 DESIGN       := vence_prd
 BUILD        := build/flow
 DESIGN_JSON  ?= design.json
-THREADS      := 4
+THREADS      := 8
 
 # The database that sign-off and the hand-off read, written by the ECO stage
 FINAL_ODB    ?= $(BUILD)/7_eco.odb

@@ -4,11 +4,20 @@
 # ============================================================================
 
 source flow/setup.tcl
+source flow/clock_slew.tcl
 
 # The caller names the database to repair and the one to write, so that a
-# second round can start from the first one's result.
+# second round can start from the first one's result. ECO_MODE is
+# "repair" (slew, capacitance, setup and hold repair) or "electrical"
+# (drivers near an electrical limit upsized, nothing added); ECO_GDS = 0
+# leaves out the GDS of a round that only feeds the next.
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_final"}]
 set eco_to   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "repair"}]
+set eco_gds  [expr {[info exists ::env(ECO_GDS)] ? $::env(ECO_GDS) : 1}]
+if {$eco_mode ni {repair electrical}} {
+    error "ECO_MODE must be repair or electrical, not $eco_mode"
+}
 
 file mkdir $build/reports
 read_db $build/$eco_from.odb
@@ -28,6 +37,7 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 
 # Extracted parasitics, one scaled copy for each corner
 # A net or pin that the database lacks stops the stage, because it means
@@ -94,6 +104,8 @@ foreach line $annotation {
 }
 puts "ECO: [llength $open_nets] nets with open parasitics: $open_nets"
 
+if {$eco_mode eq "repair"} {
+
 # Slew and capacitance are repaired with a 25% margin, because the SRAM
 # inputs allow 20% less slew at the typical corner, which the flow does not
 # load, than at the slow one.
@@ -130,6 +142,94 @@ puts "ECO: $sram_buffers SRAM outputs buffered"
 # were routed and extracted, so both margins are larger.
 repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08
+
+} else {
+
+# ----------------------------------------------------------------------------
+# Electrical round
+# ----------------------------------------------------------------------------
+
+# Nets that repair adds are routed from estimates, and these can read low
+# where a route turns round an SRAM to reach its pins. In run close-1 the
+# repair round left two SRAM data inputs at 0.603 ns against 0.595 ns and
+# one read-data register output at 304 fF against 300 fF, at the slow
+# corner of the extraction, and a second repair round from that extraction
+# added buffers whose new routes broke four other SRAM inputs (up to
+# 0.64 ns). This round therefore adds no cell and splits no net: the
+# driver of every pin within 5% of its slew or capacitance limit in the
+# extraction, at the slow or the fast corner, takes the next larger drive
+# of its own cell, and its nets are routed again with the same pins.
+set near_fraction 0.05
+set near_pins {}
+foreach corner {slow fast} {
+    foreach check {-max_slew -max_capacitance} {
+        utl::redirectStringBegin
+        report_check_types -scenes $corner $check -max_count 2000 -digits 4
+        set lines [split [utl::redirectStringEnd] \n]
+        set rows 0
+        set near 0
+        foreach line $lines {
+            if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit value slack]} {
+                incr rows
+                if {$limit > 0 && $slack < $near_fraction * $limit} {
+                    dict set near_pins $pin 1
+                    incr near
+                }
+            }
+        }
+        # The report lists the worst pins of the check. A report with no
+        # rows, or with every row near a limit, may be unread or cut short,
+        # and the round stops rather than leave pins unseen.
+        if {$rows == 0 || $near == $rows} {
+            error "ECO: $rows rows of $check read at $corner, $near of them near the limit"
+        }
+    }
+}
+
+set upsized {}
+set left {}
+foreach pin_name [dict keys $near_pins] {
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+    } else {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {[llength $driver] != 1} {
+        lappend left "$pin_name (no single driver)"
+        continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set inst_name [get_full_name $inst]
+    if {[dict exists $upsized $inst_name]} continue
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    if {![regexp {^(sg13g2_\w+_)(\d+)$} $master -> stem drive]} {
+        lappend left "$pin_name (driver $inst_name is $master)"
+        continue
+    }
+    set larger {}
+    foreach size {2 4 8 16} {
+        if {$size > $drive && [$db findMaster $stem$size] ne "NULL" && "$stem$size" ni $dont_use} {
+            set larger $stem$size
+            break
+        }
+    }
+    if {$larger eq ""} {
+        lappend left "$pin_name (driver $inst_name, $master has no larger drive)"
+        continue
+    }
+    replace_cell $inst_name $larger
+    dict set upsized $inst_name "$master -> $larger for $pin_name"
+}
+dict for {name change} $upsized {
+    puts "ECO: $name $change"
+}
+foreach item $left {
+    puts "ECO: left $item"
+}
+puts "ECO: [dict size $near_pins] pins within [expr {round(100 * $near_fraction)}]% of a limit, [dict size $upsized] drivers upsized, [llength $left] left"
+
+}
 
 # Only new and resized cells move. Everything else is locked while the
 # placement is legalized and released afterwards.
@@ -236,6 +336,7 @@ foreach corner {slow fast} {
         [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
 }
 puts "Router markers: $markers"
+puts [clock_pin_slew_summary]
 check_antennas
 foreach corner {slow fast} {
     puts "\n$corner corner"
@@ -249,6 +350,10 @@ utl::redirectFileEnd
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
+
+if {!$eco_gds} {
+    exit
+}
 
 # KLayout finds the LEF views relative to the DEF's folder.
 set lyt $build/vence_prd.lyt

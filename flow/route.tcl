@@ -8,6 +8,7 @@
 
 source flow/setup.tcl
 source flow/latency.tcl
+source flow/clock_slew.tcl
 
 set route_step $::env(ROUTE_STEP)
 file mkdir $build/reports
@@ -167,6 +168,7 @@ write_db $build/5_1_grt.odb
 set log [open $report a]
 puts $log [stage_summary "  after repair"]
 puts $log [latency_summary]
+puts $log [clock_pin_slew_summary]
 foreach {group count length} [detector_lengths global] {
     puts $log [format "  %-10s %5d nets %10.0f um (global)" $group $count $length]
 }
