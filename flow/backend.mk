@@ -109,9 +109,14 @@ final: eco $(BUILD)/layout.png
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The project's own checks run after the sign-off command, whatever its
-# verdict, and the target fails if either failed.
-signoff: final
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full; status=$$?; \
+# Sign-off holds the committed LEF and Liberty views equal to the ones built
+# from the final database, so the hand-off views are built first. The
+# project's own checks run after the sign-off command, whatever its
+# verdict, and the target fails if either failed. SIGNOFF_FLAGS passes
+# --record or --release through.
+SIGNOFF_FLAGS ?=
+
+signoff: final handoff
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory -f flow/checks.mk own-checks || status=1; \
 	exit $$status

@@ -58,13 +58,19 @@ clock_tree_synthesis \
 # register tree. In run close-1 four such clock pins read 158.9 ps against
 # the 150 ps limit at typical, on nets of 740 to 930 um half-perimeter
 # driven by buf_8, the only misses among 8,775 clock pins. Where a tree net
-# that drives further tree buffers also drives sinks and is longer than a
+# that drives further tree cells also drives sinks and is longer than a
 # leaf cluster can reach (300 um of half-perimeter, against the 50 um
-# cluster diameter), its sinks get a leaf buffer of their own at their
-# centre, so that no clock pin hangs on a long upper net. Leaf nets, whose
-# loads are all sinks, are left as built: a buffer would only delay them.
-set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# cluster diameter), its sinks get leaf buffers of their own, one for each
+# group of sinks within the cluster diameter, placed at the group's centre,
+# so that no clock pin hangs on a long upper net. Sinks of one such net lie
+# far apart: a single buffer at their common centre left three of them at
+# 204 to 208 ps at the slow corner of the global-route estimate. Tree
+# buffers, inverters and the tree's dummy loads stay where they are. Leaf
+# nets, whose loads are all sinks, are left as built: a buffer would only
+# delay them.
+set tree_cells   {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
 set leaf_limit   300.0
+set group_limit  50.0
 set leaf_count   0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
@@ -76,29 +82,58 @@ foreach net [$block getNets] {
         lappend xs $x
         lappend ys $y
         if {[$iterm isOutputSignal]} continue
-        if {[[[$iterm getInst] getMaster] getName] in $tree_buffers} continue
-        lappend sinks [list $iterm $x $y]
+        set master [[[$iterm getInst] getMaster] getName]
+        set tree_cell 0
+        foreach pattern $tree_cells {
+            if {[string match $pattern $master]} {
+                set tree_cell 1
+            }
+        }
+        if {!$tree_cell} {
+            lappend sinks [list $iterm $x $y]
+        }
     }
     set loads [expr {[llength [$net getITerms]] - 1}]
     if {[llength $sinks] == 0 || [llength $sinks] == $loads} continue
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
     if {$span < $leaf_limit} continue
-    set x [expr {round([::tcl::mathop::+ 0 {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks]))}]
-    set y [expr {round([::tcl::mathop::+ 0 {*}[lmap sink $sinks {lindex $sink 2}]] / double([llength $sinks]))}]
-    set inst   [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] clock_leaf_$leaf_count]
-    set output [odb::dbNet_create $block clock_leaf_$leaf_count]
-    $output setSigType CLOCK
+
+    # Groups: each sink joins the first group whose first sink lies within
+    # the cluster diameter, or starts a group of its own.
+    set groups {}
     foreach sink $sinks {
-        [lindex $sink 0] connect $output
+        lassign $sink iterm x y
+        set joined 0
+        for {set g 0} {$g < [llength $groups]} {incr g} {
+            lassign [lindex $groups $g 0] first_iterm first_x first_y
+            if {(abs($x - $first_x) + abs($y - $first_y)) / 1000.0 <= $group_limit} {
+                lset groups $g end+1 $sink
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend groups [list $sink]
+        }
     }
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $output
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    puts [format "Leaf buffer clock_leaf_%d: %d sinks of %s (%.0f um) at %.1f %.1f um" \
-        $leaf_count [llength $sinks] [$net getName] $span [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    incr leaf_count
+    foreach group $groups {
+        set x [expr {round([::tcl::mathop::+ 0 {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+        set y [expr {round([::tcl::mathop::+ 0 {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+        set inst   [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] clock_leaf_$leaf_count]
+        set output [odb::dbNet_create $block clock_leaf_$leaf_count]
+        $output setSigType CLOCK
+        foreach sink $group {
+            [lindex $sink 0] connect $output
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $output
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        puts [format "Leaf buffer clock_leaf_%d: %d sinks of %s (%.0f um) at %.1f %.1f um" \
+            $leaf_count [llength $group] [$net getName] $span [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        incr leaf_count
+    }
 }
 puts "Leaf buffers for sinks on upper tree nets: $leaf_count"
 detailed_placement

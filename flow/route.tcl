@@ -177,13 +177,34 @@ close $log
 # The estimate of the SRAM clock branch here gave a lead of 0.184 ns at the
 # fast corner where the routed layout of run close-1 gave 0.390 ns, so hold
 # at the SRAM inputs reads up to 0.2 ns short (-0.062 ns in that run, met
-# at every SRAM pin once extracted). Hold is judged against -0.1 ns.
-set setup_floor -0.2
-set hold_floor  -0.1
+# at every SRAM pin once extracted). Hold at every other endpoint is judged
+# against -0.1 ns. Hold at the SRAM pins is judged against -0.3 ns: run
+# close-2 read -0.207 ns at an SRAM address pin here with the branch lead
+# estimated at 0.550 ns (slow), against 0.891 ns at the clock tree, and the
+# ECO stage repairs hold at these pins from the extraction.
+set setup_floor     -0.2
+set hold_floor      -0.1
+set sram_hold_floor -0.3
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
-    if {1e9 * [sta::worst_slack_scene $scene max] < $setup_floor || 1e9 * [sta::worst_slack_scene $scene min] < $hold_floor} {
-        error "timing at global route is too far from met at the $corner corner for detailed routing"
+    if {1e9 * [sta::worst_slack_scene $scene max] < $setup_floor} {
+        error "setup at global route is too far from met at the $corner corner for detailed routing"
+    }
+    set worst_logic 0.0
+    set worst_sram  0.0
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 10000 \
+                          -endpoint_path_count 1 -slack_max 0.0] {
+        set slack [get_property $path_end slack]
+        set cell  [get_lib_cells -of_objects [get_cells -of_objects [get_property $path_end endpoint]]]
+        if {[string match RM_IHPSG13_* [get_property $cell name]]} {
+            set worst_sram [expr {min($worst_sram, $slack)}]
+        } else {
+            set worst_logic [expr {min($worst_logic, $slack)}]
+        }
+    }
+    puts [format "Hold at global route, %s: %.3f ns at SRAM pins, %.3f ns elsewhere" $corner $worst_sram $worst_logic]
+    if {$worst_logic < $hold_floor || $worst_sram < $sram_hold_floor} {
+        error "hold at global route is too far from met at the $corner corner for detailed routing"
     }
 }
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 \

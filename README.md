@@ -90,7 +90,7 @@ read from `$PDK_ROOT` and the OpenROAD flow scripts' platform files from
 | `make ci` | the test command: model tests, lane check, testbench, coverage and mutants, the flow through placement, floorplan check and early sign-off |
 | `make vectors` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving its database in `build/flow/` |
-| `make signoff` | rebuilds the block to GDS through the repair and electrical ECO rounds and runs `signoff` and the project's own checks |
+| `make signoff` | rebuilds the block to GDS through the repair and electrical ECO rounds, builds the hand-off views and runs `signoff` and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` passes through) |
 | `make unit-map` | draws the placed cells by unit (`build/flow/3_place_units.png`) |
 | `make handoff` | builds the hand-off views from the final database into `build/handoff/`: GDS, LEF, netlist, SPEF at slow and fast, Liberty at slow and fast, SDC by mode |
 | `make check-views` | compares the committed views with the database and with flat timing, and the netlist and SPEF with sign-off's |
