@@ -23,6 +23,8 @@ lines.
    booth-4   1ae49bd  global route   -0.250    -0.420    -0.073     0         n/a               2,304,165
    freeze-4  428769c  sign-off       -0.661    -35.22    -0.008     0         0                 2,294,265   freeze
    close-1   c70770b  sign-off       +0.041    0         +0.062     0         0                 2,321,291   close
+   close-2a  18bdfb5  global route   +0.066    0         -0.207     0         n/a               n/a         close2
+   close-2   e51663e  sign-off       +0.0004   0         +0.067     0         0                 2,323,797   close2
    ========  =======  =============  ========  ========  =========  ========  ================  ==========  ===========
 
 The global route of each run that reached detailed routing is given below:
@@ -35,4 +37,5 @@ inside the detector, from the global routes and from the detailed routes.
    route-0   0         not measured            not measured              not measured           not measured
    freeze-4  0         292,320                 278,051                   1,024,798              708,973
    close-1   0         254,700                 240,211                   1,030,435              718,046
+   close-2   0         254,671                 240,269                   1,030,968              718,822
    ========  ========  ======================  ========================  =====================  =======================

@@ -2,18 +2,18 @@ name,figure,value
 vence_prd,bench_lanes,4
 vence_prd,bench_report_latency_cycles,42131
 vence_prd,bench_search_cycles,32768
-vence_prd,cell_area_um2,1.12047e+06
+vence_prd,cell_area_um2,1.12298e+06
 vence_prd,core_area_um2,5.04095e+06
 vence_prd,die_area_um2,5.23481e+06
 vence_prd,die_aspect,2
-vence_prd,excepted_endpoints,10016
+vence_prd,excepted_endpoints,10020
 vence_prd,exceptions,16
-vence_prd,hold_slack_ns,0.062081
+vence_prd,hold_slack_ns,0.067292
 vence_prd,max_delays_ns,8.695
 vence_prd,period_ns,8.695
-vence_prd,power_mw,50.0356
+vence_prd,power_mw,50.0685
 vence_prd,search_interval_times_lanes,131068
-vence_prd,setup_slack_ns,0.041054
+vence_prd,setup_slack_ns,0.000388
 vence_prd,synth_cells,47947
-vence_prd,timed_endpoints,42327
-vence_prd,wire_length_um,4.62381e+06
+vence_prd,timed_endpoints,42329
+vence_prd,wire_length_um,4.62233e+06
