@@ -12,10 +12,11 @@ Vence-PRD integration notes
 
 ``vence_prd`` is a flat hard macro on IHP SG13G2 of 3235.68 um x 1617.84 um
 (5.235 mm2), with its origin at the lower left corner of the die. It contains
-eight 512x64 SRAMs and 59,270 standard cells (fill excluded). Unless another
-run is named, every figure in this document comes from run close-1, the
-frozen outline routed to GDS, repaired in one ECO round and taken through a
-whole sign-off run. The block is not signed off, and section 13 lists its misses.
+eight 512x64 SRAMs and 59,429 standard cells (fill excluded). Unless another
+run is named, every figure in this document comes from run close-2, the
+frozen outline routed to GDS, repaired in two ECO rounds and taken through a
+whole sign-off run, which ends SIGNOFF PASS. Section 13 lists what remains
+known about the block.
 
 The views below are built by ``make handoff`` into ``build/handoff/`` from the
 final database, which the make variable ``FINAL_ODB`` names
@@ -129,29 +130,30 @@ its own tree from its pin on the south edge. The next table gives the mean
 clock arrival at the block's registers, from sign-off, and the spread of the
 insertion delay that the timing models carry on their clock pins.
 
-.. table:: Clock insertion delay (close-1)
+.. table:: Clock insertion delay (close-2)
 
    ========  ======  ============  ====================
    Clock     Corner  Mean at regs  Model, min to max
    ========  ======  ============  ====================
-   clk_dsp   slow    3.565 ns      2.412 to 3.657 ns
-   clk_dsp   typ     2.235 ns
-   clk_dsp   fast    1.507 ns      1.014 to 1.599 ns
-   cfg_clk   slow    0.940 ns      0.771 to 0.846 ns
-   cfg_clk   typ     0.600 ns
-   cfg_clk   fast    0.404 ns      0.344 to 0.378 ns
+   clk_dsp   slow    3.556 ns      2.436 to 3.609 ns
+   clk_dsp   typ     2.234 ns
+   clk_dsp   fast    1.508 ns      1.022 to 1.584 ns
+   cfg_clk   slow    0.934 ns      0.769 to 0.845 ns
+   cfg_clk   typ     0.596 ns
+   cfg_clk   fast    0.402 ns      0.345 to 0.377 ns
    ========  ======  ============  ====================
 
-The registers at the ports are clocked within 0.282 ns of the mean at every
+The registers at the ports are clocked within 0.214 ns of the mean at every
 corner. The SRAM clock pins sit on an early branch of the clk_dsp tree, so
-that the read data reaches its registers in the same cycle. They lead the
-read-data registers by 0.829 ns at the slow corner and 0.386 ns at the fast
-corner, which gives the low end of the model's clk_dsp range.
+that the read data reaches its registers in the same cycle. In the extraction
+of the routed layout they lead the read-data registers by 0.803 ns at the
+slow corner and 0.375 ns at the fast corner, which gives the low end of the
+model's clk_dsp range.
 
 The model's check and clock-to-output figures count from the clock pin of the
 block, with the insertion delay inside them. A top that launches into the
 block from registers with little clock latency must add hold delay, since
-several inputs need data held up to 2.45 ns after the edge at the slow corner
+several inputs need data held up to 2.47 ns after the edge at the slow corner
 (section 6).
 
 6 Port timing
@@ -166,43 +168,43 @@ which count from the block's clock pin with a zero input slew, no derate and
 a 15 fF load. A setup or hold figure is the time that data must be stable
 before or after the clock edge at the block's pin.
 
-.. table:: Port figures of the timing models (close-1)
+.. table:: Port figures of the timing models (close-2)
 
    ==================  ========  ================  ================  ================  ================
    Ports               Clock     Setup, slow       Hold, slow        Setup, fast       Hold, fast
    ==================  ========  ================  ================  ================  ================
-   ``s_axis_tdata``    clk_dsp   -2.171 to -1.886  1.965 to 2.280    -1.021 to -0.908  0.937 to 1.058
-   ``s_axis_tuser``    clk_dsp   -2.174 to -1.935  2.012 to 2.281    -1.025 to -0.923  0.951 to 1.061
-   ``s_axis_tvalid``   clk_dsp   -1.978 to -1.862  2.048 to 2.180    -0.939 to -0.890  1.000 to 1.035
-   ``ft_in``           clk_dsp   -2.311 to -1.507  1.616 to 2.403    -1.011 to -0.718  0.749 to 1.048
-   ``rep_ready``       clk_dsp   -0.322 to -0.235  2.294 to 2.340    -0.348 to -0.310  1.014 to 1.029
-   ``scan_in[15:0]``   clk_dsp   -2.366 to -1.776  1.888 to 2.448    -1.062 to -0.836  0.865 to 1.101
-   ``reg_*`` inputs    cfg_clk   0.204 to 0.654    -0.360 to 0.083   0.066 to 0.224    -0.114 to 0.075
-   ``scan_in[16]``     cfg_clk   0.196 to 0.226    -0.118 to -0.114  0.063 to 0.066    -0.036 to -0.024
+   ``s_axis_tdata``    clk_dsp   -2.183 to -1.884  1.963 to 2.292    -1.022 to -0.904  0.933 to 1.059
+   ``s_axis_tuser``    clk_dsp   -2.075 to -1.952  2.029 to 2.181    -0.982 to -0.929  0.956 to 1.018
+   ``s_axis_tvalid``   clk_dsp   -1.797 to -1.711  1.977 to 2.160    -0.906 to -0.878  0.931 to 0.998
+   ``ft_in``           clk_dsp   -2.305 to -1.567  1.675 to 2.395    -1.009 to -0.730  0.759 to 1.046
+   ``rep_ready``       clk_dsp   -0.344 to -0.282  2.396 to 2.438    -0.351 to -0.317  1.047 to 1.060
+   ``scan_in[15:0]``   clk_dsp   -2.391 to -2.036  2.141 to 2.473    -1.076 to -0.869  0.898 to 1.116
+   ``reg_*`` inputs    cfg_clk   0.228 to 0.615    -0.330 to 0.081   0.072 to 0.214    -0.105 to 0.074
+   ``scan_in[16]``     cfg_clk   0.195 to 0.225    -0.117 to -0.113  0.063 to 0.066    -0.036 to -0.023
    ==================  ========  ================  ================  ================  ================
 
 The clock-to-output figures of the models are given in the next table, in ns.
 
-.. table:: Clock to output of the timing models (close-1)
+.. table:: Clock to output of the timing models (close-2)
 
    ==================  ========  ==============  ==============
    Ports               Clock     Slow            Fast
    ==================  ========  ==============  ==============
-   ``s_axis_tready``   clk_dsp   4.888 to 5.142  1.977 to 2.071
-   ``ft_out``          clk_dsp   4.577 to 5.632  1.987 to 2.536
-   ``rep_data``        clk_dsp   3.793 to 4.288  1.662 to 1.826
-   ``rep_valid``       clk_dsp   3.967 to 4.051  1.674 to 1.707
-   ``scan_out[15:0]``  clk_dsp   3.728 to 4.535  1.551 to 1.865
-   ``reg_ack``         cfg_clk   1.374 to 1.422  0.595 to 0.614
-   ``reg_rdata``       cfg_clk   1.320 to 1.526  0.568 to 0.639
-   ``scan_out[16]``    cfg_clk   1.418 to 1.473  0.604 to 0.627
+   ``s_axis_tready``   clk_dsp   4.898 to 5.159  1.981 to 2.079
+   ``ft_out``          clk_dsp   4.481 to 5.575  1.945 to 2.524
+   ``rep_data``        clk_dsp   3.748 to 4.262  1.642 to 1.813
+   ``rep_valid``       clk_dsp   4.051 to 4.136  1.702 to 1.734
+   ``scan_out[15:0]``  clk_dsp   3.743 to 4.674  1.571 to 1.909
+   ``reg_ack``         cfg_clk   1.376 to 1.424  0.595 to 0.615
+   ``reg_rdata``       cfg_clk   1.338 to 1.527  0.574 to 0.640
+   ``scan_out[16]``    cfg_clk   1.409 to 1.463  0.601 to 0.623
    ==================  ========  ==============  ==============
 
 The models are of func mode, in which ``scan_en`` and ``scan_mode`` are held
 at 0. Both appear as pins with their capacitance and no timing. The reset
 pins carry a setup figure only, which bounds the release against the clock
 at the reset synchronizers. The models carry no derate, so the top applies its own. The
-models also give the block's die area and its leakage (97.5 uW slow, 42.5 uW
+models also give the block's die area and its leakage (97.8 uW slow, 42.7 uW
 fast).
 
 7 Resets
@@ -224,7 +226,7 @@ domain.
 Every flop is a scan flop, and the 8,775 flops form 17 chains. The next table
 gives the chains.
 
-.. table:: Scan chains (close-1)
+.. table:: Scan chains (close-2)
 
    ==========  ========  =====================  ================
    Chains      Clock     Ports                  Flops per chain
@@ -240,7 +242,7 @@ both clocks at 25 MHz. ``scan_en`` selects the scan input of every flop and
 opens every clock gate. ``scan_mode`` bypasses the reset synchronizers, so
 that the reset pins drive the flops directly, and must be held still while
 shifting. Both are held at 0 in func mode. The scan shift simulation of the
-final netlist passed all 17 chains in run close-1.
+final netlist passed all 17 chains in run close-2.
 
 9 Feedthrough
 =============
@@ -248,7 +250,7 @@ final netlist passed all 17 chains in run close-1.
 The 136-bit downlink sample bus enters on ``ft_in`` at the west edge and
 leaves on ``ft_out`` at the east edge after exactly two clk_dsp cycles. The
 two register stages stand in the west and east edge strips and are not
-reset. All 136 bits passed exactly two flops in run close-1. The bus is
+reset. All 136 bits passed exactly two flops in run close-2. The bus is
 timed like any other clk_dsp port, with a 3.9 ns budget on each side.
 
 10 IR drop
@@ -257,9 +259,9 @@ timed like any other clk_dsp port, with a 3.9 ns budget on each side.
 The static IR-drop limit is 3% of the supply on each rail, and the drops of
 the block and of the levels above it add. The block takes 1% of it (12 mV at
 1.2 V) as its share, which leaves 2% for the chip grid and package. Fed at its
-TopMetal1 supply pins, the block dropped 2.16 mV (0.18%) on the workload in
-run close-1. The worst supply segment carried
-0.355 of the DC current limit of the technology LEF.
+TopMetal1 supply pins, the block dropped 2.47 mV (0.21%) on VDD and 1.43 mV
+(0.12%) on VSS on the workload in run close-2. The worst supply segment
+carried 0.336 of the DC current limit of the technology LEF.
 
 11 Power
 ========
@@ -268,16 +270,16 @@ The next table gives the power of the testbench's workload on the final
 netlist with extracted parasitics, at the typical corner, with clk_dsp at
 115 MHz.
 
-.. table:: Power on the workload (close-1)
+.. table:: Power on the workload (close-2)
 
    ==================  =========
    Part                Power
    ==================  =========
-   Internal            31.10 mW
-   Switching           18.91 mW
+   Internal            31.15 mW
+   Switching           18.89 mW
    Leakage             0.020 mW
-   Total               50.04 mW
-   of which clock      16.09 mW
+   Total               50.07 mW
+   of which clock      16.19 mW
    of which SRAMs      1.08 mW
    ==================  =========
 
@@ -290,22 +292,19 @@ given in the interface specification (sections 1.3 and 3).
 13 Known misses
 ===============
 
-Run close-1 is not signed off. The misses below are open at the time of
-writing.
+The whole sign-off run of close-2 passed every check that applies, so no
+limit of the specification is missed. The points below are known and bear on
+integration.
 
-.. table:: Open misses (close-1)
-
-   ================================  =============================================================
-   Miss                              Figure
-   ================================  =============================================================
-   Clock-pin slew, typical corner    158.9 ps against 150 ps on 4 of 8,775 pins, on upper nets
-                                     of the clk_dsp register tree
-   Slew on SRAM data inputs, slow    0.603 ns against 0.595 ns at 2 pins (``A_DIN[30]`` of
-                                     banks 0 and 1)
-   Load on a read-data register      304 fF against 300 fF at 1 output, slow corner
-   ================================  =============================================================
-
-The port figures in section 6 can move when these misses are repaired.
+- The worst setup path inside the block keeps 0.4 ps of slack at the slow
+  corner (ingress queue head to an address register of bank 0). The block's
+  own timing has no margin beyond the specification's uncertainty.
+- The timing models carry no derate, and the reset pins carry no removal
+  figure.
+- The mutants for LATENCY one cycle low and for the saturation of the 24-bit
+  interval count after 2^24 idle cycles survive the testbench (test plan).
+- The RTL comparison proves 8,519 of 8,782 registers; the other 263 compare
+  points rest on 64 random runs of 20,000 cycles.
 
 14 View checks
 ==============
@@ -323,14 +322,14 @@ and sign-off's output, and fails if any part fails or cannot run.
 - The hand-off netlist equals the one that sign-off wrote from the same
   database and compared, and the hand-off parasitics equal sign-off's.
 
-On run close-1, the comparison gave the figures of the next table. Each
+On run close-2, the comparison gave the figures of the next table. Each
 corner has 439 setup, 436 hold and 504 clock-to-output figures.
 
-.. table:: Models against flat timing (close-1)
+.. table:: Models against flat timing (close-2)
 
    ======  ===================  ===================  =========================
    Corner  Setup, worst         Hold, worst          Clock to output, worst
    ======  ===================  ===================  =========================
-   slow    -0.01 ps             0.01 ps              -1.8 ps (``rep_data[18]``)
-   fast    0.00 ps              0.00 ps              -1.8 ps (``rep_data[18]``)
+   slow    0.01 ps              0.01 ps              -1.8 ps (``rep_data[46]``)
+   fast    -0.01 ps             -0.01 ps             -1.8 ps (``rep_data[29]``)
    ======  ===================  ===================  =========================

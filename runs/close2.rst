@@ -48,8 +48,8 @@ the clock tree on).
    Clock tree              58,815  n/a          +0.084 ns  +0.143, +0.088 ns      n/a
    Global route            59,251  n/a          -0.047 ns  +0.174, -0.010 ns      0
    Routed, extracted       59,275  46%          -0.619 ns  +0.099, +0.026 ns      n/a
-   ECO, repair round       59,389  46%          +0.001 ns  +0.195, +0.067 ns      n/a
-   ECO, electrical round   59,389  46%          +0.000 ns  +0.195, +0.067 ns      n/a
+   ECO, repair round       59,429  46%          +0.001 ns  +0.195, +0.067 ns      n/a
+   ECO, electrical round   59,429  46%          +0.000 ns  +0.195, +0.067 ns      n/a
    ======================  ======  ===========  =========  =====================  ========
 
 The stage times were 66 s for synthesis, 12 minutes for placement, 4 for the
@@ -84,8 +84,8 @@ of 150 ps applies.
 
 The repair round found no net with open parasitics, buffered 32 SRAM data
 outputs, and added 114 cells in all (34 buffers on 73 nets for slew,
-capacitance and fanout among them), resized 19 cells, and rerouted 1,557
-nets. Its extraction left two SRAM data inputs over their slew limit at the
+capacitance and fanout among them), resized 19 cells, rerouted 1,557
+nets and put 40 antenna diodes on the rerouted nets. Its extraction left two SRAM data inputs over their slew limit at the
 slow corner (``A_DIN[30]`` of banks 0 and 1, 0.61 ns against 0.595 ns, on the
 same net as in close-1).
 
@@ -139,3 +139,65 @@ address register of bank 0, which stands beside its SRAM pins. It crosses
 300 um from ``u_buffer/_3220_`` (an o21ai_1 at 2.39 ns of slew, 0.885 ns of
 delay) to a buf_8 beside the register. A buffer beside that gate would give
 the path margin; no stage adds one once the path meets timing.
+
+6 Sign-off
+==========
+
+``make signoff SIGNOFF_FLAGS=--record`` on this build (stages unchanged, so it
+built only the hand-off views and ran sign-off) ran the whole ``signoff run``
+with ``--record`` of the ECO stage's database (``7_eco``), in both modes at the
+slow, typical and fast corners, with the committed views of commit b26b06a.
+It ended SIGNOFF PASS: 30 checks passed (lock, rebuilt, design, size, bench,
+structure, coverage, antenna, placement, crossings, parasitics, electrical,
+slack, corners, equiv, grid, macros, constrained, clocks, exceptions, sdc,
+gatesim, power, routing, ir, mutants, rtl, lvs, drc and goals), and frozen,
+levels, faults and record did not apply. It wrote its figures to
+``runs/signoff.csv``. DRC ran without the kit's extra rules, as a release of
+this size does.
+
+.. table:: Sign-off figures of close-2
+
+   ===================================  ==========================================
+   Figure                               Value
+   ===================================  ==========================================
+   Setup slack, slow (func, shift)      +0.0004 ns, +1.068 ns
+   Hold slack, fast / typical / slow    +0.067 / +0.129 / +0.195 ns
+   Port registers from the mean         0.214 ns slow, 0.147 ns typical,
+                                        0.133 ns fast (399 clk_dsp port
+                                        registers)
+   Clock-pin slew, typical              69.1 ps worst of 8,775 pins
+   Worst slew at an SRAM input          0.527 ns against 0.595 ns (slow),
+                                        0.394 ns against 0.476 ns (typical)
+   Worst SRAM output load               50.8 fF against 64 fF (slow)
+   RTL comparison                       passes, 263 of 28,757 points on random
+                                        runs
+   Power on the workload                50.07 mW, 16.19 mW of it in the clock
+   Static IR drop                       0.21% (2.47 mV, VDD)
+   Utilization, placed cells            46.1%, 59,429
+   Signal wire                          4,622,326 um
+   ===================================  ==========================================
+
+7 Own checks and views
+======================
+
+The project's own checks, run by the same ``make signoff`` on the same
+database and sign-off output, passed: the four-state reset simulation judged
+806 clock edges with no unknown control output, the scan shift simulation
+passed all 17 chains (8,775 of 8,775 flops), the worst supply segment carried
+0.336 of the LEF's DC current limit, global-route overflow was 0, all 217
+clock gates took their test enable from ``scan_en``, and all 136 feedthrough
+bits passed exactly two unreset flops. ``make check-views`` passed all three
+parts on the views built from this layout: the LEF pins equal the
+database's, every port figure of the slow and fast Liberty models lies within
+1.8 ps of flat timing (439 setup, 436 hold and 504 clock-to-output figures a
+corner), and the netlist and both SPEF files equal those that sign-off
+compared.
+
+8 Not done
+==========
+
+The flow was not run again from a fresh clone of the release commit; the run
+above started from an empty build folder at the commits named in section 1,
+whose stage inputs equal the release commit's. The worst setup path keeps
+0.4 ps of slack; a buffer beside ``u_buffer/_3220_`` would give it margin, and
+no stage adds one.

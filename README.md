@@ -10,40 +10,39 @@ downlink sample bus from west to east through two register stages. The
 detector runs on `clk_dsp` at 115 MHz (slow corner, 1.08 V, 125 C), and a
 register port runs on the asynchronous 25 MHz `cfg_clk`.
 
-![Routed layout of run close-1](doc/layout.png)
+![Routed layout of run close-2](doc/layout.png)
 
 ## Targets and results
 
 The table gives the specification's targets against the latest measured
 figures. Each figure names the run that made it; runs are listed in
-`runs/index.rst`, and run close-1 is recorded in `runs/close.rst`. The block
-is not signed off. The whole `signoff run` of run close-1 passes 27 checks,
-slack and the RTL comparison among them, and leaves slew at three pins and
-clock-pin slew at four pins open, as `signoff/pending` lists.
+`runs/index.rst`, and run close-2 is recorded in `runs/close2.rst`. The whole
+`signoff run` of run close-2 ends SIGNOFF PASS: 30 checks pass, and frozen,
+levels, faults and record do not apply to that run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_dsp setup, slow corner | 8.695 ns (115 MHz), no negative slack | +0.041 ns in func, +0.730 ns in shift | close-1, sign-off |
-| Hold, every corner | no negative slack | +0.062 ns at the fast corner, +0.118 ns typical, +0.148 ns slow | close-1, sign-off |
-| Flow timing against sign-off | same worst paths within 2% of the period | the five worst setup (slow) and hold (fast) endpoints equal to the picosecond | close-1, routed before ECO |
-| SRAM clock lead (R9) | about 0.9 ns at the slow corner | 0.895 ns after the clock tree, 0.836 ns routed (0.390 ns fast) | close-1 |
-| Port registers near the mean clock arrival | within 500 ps | within 282 ps of the mean at slow, 188 ps typical, 160 ps fast | close-1, sign-off |
-| Clock-pin slew, typical corner | at most 150 ps | 158.9 ps on 4 of 8,775 pins (open) | close-1, sign-off |
-| Slew and capacitance | Liberty and SDC limits | two SRAM data inputs at 0.603 ns against 0.595 ns, one read-data output at 304 fF against 300 fF (open) | close-1, sign-off |
+| clk_dsp setup, slow corner | 8.695 ns (115 MHz), no negative slack | +0.0004 ns in func, +1.068 ns in shift | close-2, sign-off |
+| Hold, every corner | no negative slack | +0.067 ns at the fast corner, +0.129 ns typical, +0.195 ns slow | close-2, sign-off |
+| Flow timing against sign-off | same worst paths within 2% of the period | the five worst setup (slow) and hold (fast) endpoints equal to the picosecond | close-2, final database |
+| SRAM clock lead (R9) | about 0.9 ns at the slow corner | 0.886 ns after the clock tree, 0.803 ns routed (0.375 ns fast) | close-2 |
+| Port registers near the mean clock arrival | within 500 ps | within 214 ps of the mean at slow, 147 ps typical, 133 ps fast | close-2, sign-off |
+| Clock-pin slew, typical corner | at most 150 ps | 69.1 ps worst of 8,775 register clock pins | close-2, sign-off |
+| Slew and capacitance | Liberty and SDC limits | no miss at any corner (worst SRAM input 0.527 ns against 0.595 ns at slow) | close-2, sign-off |
 | Search interval | at most 131,072/lanes cycles | 32,768 cycles at 4 lanes | bench `workload` |
 | Report latency | at most 48,000 cycles | 42,131 cycles | bench `workload` |
 | Lanes | 4 to 12, nearest 33,000 placed cells | 4 | trial count |
-| Placed cells | about 33,000 (planned size corrected to about 59,000) | 59,270 routed, fill excluded | close-1, sign-off |
-| Utilization | 46% within one point | 46.0% | close-1, sign-off |
-| Outline | 2:1, long side east-west | die 3235.68 x 1617.84 um, frozen | close-1 |
-| Global-route overflow | 0 at release | 0 | close-1, global route |
-| Static IR drop | 3% per rail | 0.18% (2.16 mV) | close-1, sign-off |
-| Current density | DC limits of the technology LEF | worst 0.355 of the limit | close-1, `scripts/check_current.py` |
-| Power on the workload | reported | 50.0 mW (16.1 mW in the clock) | close-1, sign-off |
-| Scan shift, four-state reset, feedthrough latency | every chain, no unknown control output, exactly two cycles | 17 of 17 chains (8,775 flops), 0 unknowns, 136 of 136 bits | close-1, own checks |
-| DRC and LVS | clean | both pass (DRC without the kit's extra rules, as a release) | close-1, sign-off |
-| RTL against the final netlist | every register | passes, 262 of 28,757 points resting on the random runs | close-1, sign-off |
-| Testbench, coverage, mutants | pass | 8 runs pass, 99.8% lines, 99.2% branches, 29 of 30 and 19 of 20 mutants | close-1, sign-off |
+| Placed cells | about 33,000 (planned size corrected to about 59,000) | 59,429 routed, fill excluded | close-2, sign-off |
+| Utilization | 46% within one point | 46.1% | close-2, sign-off |
+| Outline | 2:1, long side east-west | die 3235.68 x 1617.84 um, frozen | close-2 |
+| Global-route overflow | 0 at release | 0 | close-2, global route |
+| Static IR drop | 3% per rail | 0.21% (2.47 mV, VDD) | close-2, sign-off |
+| Current density | DC limits of the technology LEF | worst 0.336 of the limit | close-2, `scripts/check_current.py` |
+| Power on the workload | reported | 50.1 mW (16.2 mW in the clock) | close-2, sign-off |
+| Scan shift, four-state reset, feedthrough latency | every chain, no unknown control output, exactly two cycles | 17 of 17 chains (8,775 flops), 0 unknowns, 136 of 136 bits | close-2, own checks |
+| DRC and LVS | clean | both pass (DRC without the kit's extra rules, as a release of this size) | close-2, sign-off |
+| RTL against the final netlist | every register | passes, 263 of 28,757 points resting on the random runs | close-2, sign-off |
+| Testbench, coverage, mutants | pass | 8 runs pass, 99.8% lines, 99.2% branches, 29 of 30 and 19 of 20 mutants | close-2, sign-off |
 
 ## Status
 
@@ -52,26 +51,27 @@ freeze it has changed once, with a failing testbench run as the reason:
 LATENCY now counts each report from its own search start, even when the
 beam's next search starts while that report waits in the report queue.
 
-Run close-1 took the frozen RTL from synthesis through one ECO round to a
-GDS. The flow's timing now equals sign-off's, because its estimates and its
-extraction carry sign-off's capacitance factors by corner. The ingress is
-placed compactly beside the west SRAM column, the registers on the SRAM
-inputs stand beside their pins, and synthesis keeps register arrays as named
-flops, so the RTL comparison passes. Setup and hold pass in both modes at
-every corner. Three pins remain just over the slew or capacitance limit on
-nets that the ECO round rerouted from estimates, and four clock pins reach
-158.9 ps against 150 ps at the typical corner. A second ECO round from the
-first one's extraction cleared the capacitance but left four SRAM data inputs
-over the slew limit, so the flow keeps one round.
+Run close-2 took the frozen RTL from an empty build folder through synthesis,
+placement, the clock tree, routing and two ECO rounds to a GDS, and the whole
+`signoff run` of that layout ends SIGNOFF PASS. The flow's timing equals
+sign-off's, because its estimates and its extraction carry sign-off's
+capacitance factors by corner. The ingress is placed compactly beside the west
+SRAM column, the registers on the SRAM inputs stand beside their pins, and
+synthesis keeps register arrays as named flops, so the RTL comparison passes.
+Sinks that the tree builder hung on long upper clock nets get leaf buffers of
+their own, which took the worst clock-pin slew at the typical corner from
+158.9 ps (close-1) to 69.1 ps. The ECO stage repairs from the routed
+extraction and then upsizes the drivers of pins within 5% of a slew or
+capacitance limit, which cleared the last slew and capacitance misses. The
+worst setup path keeps 0.4 ps of slack at the slow corner.
 
 Two mutants survive, LATENCY one cycle low (22) and the saturation of the
 24-bit interval count after 2^24 idle cycles (102). The test plan gives the
-reasons.
+reasons; no test sees either of them yet.
 
-The hand-off views (`make handoff`) and `doc/integration.rst` exist. The
-committed LEF and Liberty models are built from the close-1 layout and held
-equal to the built ones by sign-off, and the integration notes give the
-figures of run close-1. No release has been made.
+The hand-off views (`make handoff`) and `doc/integration.rst` give the
+close-2 figures, and the committed LEF and Liberty models are built from the
+close-2 layout and held equal to the built ones by sign-off.
 
 The runs are named in `runs/index.rst` with their commits.
 
