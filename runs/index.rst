@@ -39,3 +39,6 @@ inside the detector, from the global routes and from the detailed routes.
    close-1   0         254,700                 240,211                   1,030,435              718,046
    close-2   0         254,671                 240,269                   1,030,968              718,822
    ========  ========  ======================  ========================  =====================  =======================
+
+Release 1.0 was judged on the close-2 database by a release run of its own,
+recorded in ``release.rst``.

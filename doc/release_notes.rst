@@ -1,0 +1,36 @@
+.. ============================================================================
+.. release_notes.rst
+.. Release notes of the vence_prd hard macro
+.. ============================================================================
+
+=========================
+Vence-PRD release notes
+=========================
+
+1.0
+===
+
+Released: the ``vence_prd`` hard macro on IHP SG13G2 at 115 MHz, frozen
+outline 3235.68 x 1617.84 um, as the GDS, the LEF abstract, the scan-inserted
+netlist, Liberty timing models at the slow and fast corners, SPEF at the slow
+(max RC) and fast (min RC) corners and the SDC of the func and shift modes,
+all built by ``make handoff`` from the database of run close-2. The LEF and the
+Liberty models are committed under ``views/``; the other views are rebuilt
+from the tagged commit and checked against the checksums in
+``runs/release.rst``. ``doc/integration.rst`` gives the pins, supplies,
+clocks, port timing, resets, scan, power and IR drop.
+
+Run and commit: run close-2 (``runs/close2.rst``), signed off by a whole
+``signoff run`` that ended SIGNOFF PASS with 30 checks, and by the release run
+in ``runs/release.rst``. Tag v1.0.
+
+Open or known:
+
+- The worst setup path keeps 0.4 ps of slack at the slow corner.
+- The mutants for LATENCY one cycle low (22) and for the saturation of the
+  24-bit interval count after 2^24 idle cycles (102) survive; no test sees
+  either yet (test plan).
+- The RTL comparison rests 263 of 28,757 compare points on random runs.
+- The timing models carry no derate and the reset pins no removal figure.
+- The layout was built from an empty build folder, not from a fresh clone of
+  the tagged commit; its stage inputs equal the tagged commit's.

@@ -1,0 +1,63 @@
+.. ============================================================================
+.. release.rst
+.. Release run of version 1.0
+.. ============================================================================
+
+============================
+Run record: release 1.0
+============================
+
+1 Run
+=====
+
+The release run is ``signoff run signoff/vence_prd.toml --release`` on the
+database of run close-2 (``build/flow/7_eco.odb`` and its GDS), after
+``make signoff SIGNOFF_FLAGS=--record`` on the same build had ended SIGNOFF
+PASS and its figures had been committed in ``runs/signoff.csv``. The project
+files that build the block and judge it (RTL, flow, constraints, sign-off
+configuration, views and ``runs/signoff.csv``) were those of commit e1ea229,
+which the tag v1.0 carries unchanged. The layout was built from an empty build
+folder as ``runs/close2.rst`` describes; it was not built again from a fresh
+clone of the release commit.
+
+2 Verdict
+=========
+
+The release run ended SIGNOFF PASS with the release bars: 31 checks passed
+(the 30 of the close-2 run and record, which found the run's 20 recorded
+figures equal to ``runs/signoff.csv``), and frozen, levels and faults did not
+apply. Nothing was open: ``signoff/pending`` holds no row. DRC ran without
+the kit's extra rules, as a release of this size does.
+
+3 Views
+=======
+
+The hand-off views were built by ``make handoff`` from the close-2 database.
+The LEF and the two Liberty models are committed under ``views/`` and held
+equal to the built ones by sign-off; the GDS, netlist and SPEF are built and
+not committed. Their SHA-256 checksums:
+
+.. code-block:: text
+
+   059174fded87d6644dc10f00e55917e5aed7d683fb907e4ba6e2e3e2cff69ab7  vence_prd.gds
+   4d760679aa5291aca1d4e9e6874757467062b852ee39f23a19fe6d917ee28227  vence_prd.v
+   8b4bc713a4ccce7d8c67e1394f19ec5b7cc2154f7e27ee95ffc12953f0fadf0c  vence_prd_slow.spef
+   f39b6d2e234b0393998e27cc8f024b3d0bb8d79ca9e51780b38f91bfa51a3382  vence_prd_fast.spef
+   ea30ab15dd8f3661dbe8f37ecf720f93b0b63b4aa60c776b8c1b99afe19ad023  vence_prd.lef
+   fd336a54c776d2ad7082e3b37f2dba5c53b4a2f8fba8508cbf4f86dfeee6ad5d  vence_prd_slow.lib
+   8d53b316f74b88f2ac1e496e2483955362e1d85294919b5241ac90da3da47e9f  vence_prd_fast.lib
+   97d1817d7a68ddc6a799cfc3813eb08e4e153eb108fd2746988158dc9121c9c6  sdc/func.sdc
+   1d953d4cfcfba97bd34f5f1a999188ae74c8e4de43e2b79247a7999d42d283f0  sdc/shift.sdc
+
+The netlist and both SPEF files equal those that sign-off wrote and compared
+(``make check-views``), and the GDS is the one sign-off's DRC and LVS read.
+
+4 Figures
+=========
+
+The figures of the release are those of run close-2 (``runs/close2.rst``,
+section 6, and ``runs/signoff.csv``): setup +0.0004 ns at the slow corner in
+func and +1.068 ns in shift, hold +0.067 ns at the fast corner, clock-pin slew
+69.1 ps at typical, port registers within 0.214 ns of the mean, 50.07 mW on
+the workload, 0.21% static IR drop, 59,429 placed cells at 46.1% utilization,
+no DRC or LVS error.
