@@ -136,7 +136,8 @@ every register is reset by ``rst_dsp_n``. Writes to RO registers are ignored.
    0x020 + 4b   ENERGY[b]   RO      0             [23:0] energy of the last stored period of beam b
    0x040 + 4b   DROPS[b]    RO      0             [15:0] periods dropped, [31:16] samples dropped, both
                                                   saturating
-   0x070        INTERVAL    RO      0             [23:0] cycles between the starts of the last two searches
+   0x070        INTERVAL    RO      0             [23:0] cycles between the starts of the last two searches,
+                                                  saturating
    0x074        LATENCY     RO      0             [23:0] largest number of cycles from a search start to the
                                                   last report of that search leaving
    0x078        COUNTS      RO      0             [15:0] searches completed, [31:16] reports sent, both

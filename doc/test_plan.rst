@@ -103,6 +103,9 @@ next table. A register access is a whole four-phase handshake.
                                        bits [13:0] are 0
    0x11    register read and range     address and bounds; the value read must lie from [31:16] x 256
            check                       to [15:0] x 256, both included
+   0x12    exact LATENCY read          start edges; reads LATENCY, which must equal the clk_dsp edges
+                                       from the last sample transferred to the last report
+                                       transferred, less the argument
    ======  ==========================  ==============================================================
 
 A run ends when every stimulus entry and action is done. The testbench then
@@ -148,8 +151,8 @@ specification rule that each one covers.
    ``reset_dsp``        ``rst_dsp_n`` in mid-burst, in mid-write and after ``reg_ack`` has    R5, R6,
                         risen with ``reg_req`` still high, a sample and a request in the      statistics
                         first cycle after it ends; INTERVAL read as a range after two         reset
-                        searches, then INTERVAL and LATENCY read as 0 after a reset and
-                        INTERVAL again after one more search
+                        searches, then INTERVAL and LATENCY read as 0 after a reset, and
+                        INTERVAL and LATENCY read exactly after one more search
    ``reset_cfg``        ``rst_cfg_n`` in mid-read while the DSP side runs a search, and a     R5
                         request in the first cycle after it ends
    ``held_report``      three beams stored with ``rep_ready`` low, so that beam 2's last      latency of
@@ -166,12 +169,20 @@ The model plays every run at several sets of internal latencies, at 4 and at 8
 lanes, and refuses a scenario whose reports or exact register values, LANES
 aside, differ between them. A read of a register that changes while the block
 works (STATUS, COUNTS, ENERGY, DROPS, INTERVAL and LATENCY) is placed at least
-2,000 cycles from every change of it, or after a wait for idle. INTERVAL and
-LATENCY are read exactly only where they are 0. Elsewhere they are read with
+2,000 cycles from every change of it, or after a wait for idle. INTERVAL is
+read exactly only where it is 0. Elsewhere INTERVAL and LATENCY are read with
 action 0x11, whose bounds cover the values of every latency set of the lane
 count and 2,000 cycles on either side, rounded outward to whole units of 256.
-An error of a few cycles in LATENCY or in a nonzero INTERVAL is therefore not
-seen by any run.
+An error of a few cycles in a nonzero INTERVAL is therefore not seen by any
+run of this testbench.
+
+LATENCY is also read exactly once, by action 0x12 at the end of ``reset_dsp``.
+The specification (section 6) fixes the start of a search in an idle block at
+the fourth clk_dsp edge after the edge that accepts the period's last sample,
+and the testbench takes both edges it needs from the ports. The model refuses
+the action unless exactly one search has finished since the last reset, that
+search started without waiting, the block is idle, and the last sample
+transferred is the last sample of that search's period.
 
 In ``backpressure`` the last beam's one report enters the empty report queue
 and leaves in the next cycle. Its latency counted from the previous beam's
@@ -196,32 +207,31 @@ and the expected values do not.
 4 Surviving mutants
 ===================
 
-Two mutants of the sign-off draw survive every run. Both lie in the search
-statistics of ``prd_sequencer.sv``. They are listed in the next table, and the
-reasons that no run catches them follow it.
+One mutant of the sign-off draw survives every run. It lies in the search
+statistics of ``prd_sequencer.sv``, as the next table gives.
 
 .. table:: Surviving mutants
 
    ======  ==========  ===================================================  =========================
    Number  Line        Change                                               Effect
    ======  ==========  ===================================================  =========================
-   22      246         ``last_leaves`` inverted as the condition that       LATENCY one cycle low
-                       loads ``leave_time``
    102     170         ``since_start != '1`` stuck at 1                     interval count wraps
                                                                             instead of saturating
    ======  ==========  ===================================================  =========================
 
-With mutant 22, ``leave_time`` is loaded in every cycle except the one in
-which a last report leaves, so it holds the count of the cycle before and every
-latency reads one cycle low. No port shows when a search starts. The exact
-LATENCY therefore depends on internal latencies that the vectors must not fix,
-and it is read only within the bounds given in section 3.
-
 Mutant 102 shows only after 2^24 cycles without a search start, which is
 146 ms of clk_dsp time and two to three minutes of simulation at the speed of
-the other runs. One such run would exceed the 40 s allowed for all runs together, and
-gate-level simulation repeats every run eight times. The count cannot be
-forced instead, because the testbench must not reach inside the design.
+the other runs. One such run would exceed the 40 s allowed for all runs
+together, and gate-level simulation repeats every run eight times. The count
+cannot be forced instead, because the testbench must not reach inside the
+design.
+
+Mutant 22, with ``last_leaves`` inverted as the condition that loads
+``leave_time``, makes every LATENCY one cycle low. The range reads do not see
+it, and the exact LATENCY read of ``reset_dsp`` does. In the function checks
+(``make function``) of the commit that added that read, the sign-off draw
+records mutant 22 as caught by ``test=reset_dsp``, with 30 of 30 mutants of
+the whole draw and 19 of 20 in control logic caught.
 
 The reset value of the interval count reaches no output, because the first
 search after a reset reloads it before INTERVAL is first loaded.

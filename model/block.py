@@ -18,6 +18,11 @@ BUSY = "busy"
 
 QUEUE_DEPTH = 8
 
+# A region that becomes full while the block is idle is searched from the
+# fourth clk_dsp edge after the edge that accepts its last sample (Vence-PRD
+# specification, section 6). Only the exact LATENCY read uses it.
+START_EDGES = 4
+
 # A period start, a register latch or a read of a changing register must lie
 # this many cycles from any moment that the hardware latency could move.
 MARGIN = 2000
@@ -144,6 +149,10 @@ class Block:
         self.interval = 0
         self.latency = 0
         self.events = []
+        self.cleared_at = time
+        self.last_accept = None
+        self.period_end = [None] * reg.BEAMS
+        self.prompt_starts = set()
 
     def schedule(self, time, kind, payload=None):
         self.sequence += 1
@@ -220,6 +229,7 @@ class Block:
         self.advance(time)
         gap = time - self.last_sample[beam]
         self.last_sample[beam] = time
+        self.last_accept = time
         idle_gap = self.registers.idle_gap
         if idle_gap / 2 <= gap <= 2 * idle_gap:
             raise ScenarioError(f"{self.scenario.name}: beam {beam} gap {gap} at {time} is near IDLE_GAP {idle_gap}")
@@ -250,6 +260,7 @@ class Block:
         if len(region.words) == PERIOD:
             region.state = BUSY
             region.capturing = False
+            self.period_end[beam] = time
             self.change("status", time)
             self.registers.energy[beam] = energy(*split_samples(region.words))
             self.change(f"energy{beam}", time)
@@ -271,6 +282,8 @@ class Block:
             self.full_queue.appendleft((beam, full_time))
             self.schedule(start, "try_start")
             return
+        if start == full_time + self.corner.start_delay:
+            self.prompt_starts.add(start)
         end = start + self.corner.search_cycles
         self.searching = (beam, start)
         if self.last_start is not None:
@@ -566,6 +579,10 @@ class Block:
         elif code == sc.ACCESS_AFTER_CFG_RESET:
             end = start + 10 + access
             value = self.read_register(action.address, (start, end), end - access // 2)
+        elif code == sc.LATENCY_EXACT:
+            self.check_exact_latency()
+            self.read_register(reg.LATENCY, window, point, exact=False)
+            end = start + access
         elif code == sc.FIGURES:
             end = start + 3 * access
         elif code == sc.WAIT_IDLE:
@@ -573,6 +590,20 @@ class Block:
         else:
             raise ScenarioError(f"{self.scenario.name}: unknown action code 0x{code:02x}")
         return end, base, ready, value
+
+    # The testbench expects LATENCY from the edges of the last sample and the
+    # last report that it transferred, so those must belong to one search
+    # that started without waiting, the only one since the last reset.
+    def check_exact_latency(self):
+        name = self.scenario.name
+        searches = [search for search in self.finished if search[1] >= self.cleared_at]
+        if len(searches) != 1 or searches[0] != self.finished[-1] or not self.idle():
+            raise ScenarioError(f"{name}: exact LATENCY read without exactly one finished search since the reset")
+        beam, start, _ = searches[0]
+        if start not in self.prompt_starts:
+            raise ScenarioError(f"{name}: exact LATENCY read of a search that waited to start")
+        if self.last_accept is None or self.last_accept != self.period_end[beam]:
+            raise ScenarioError(f"{name}: exact LATENCY read after a sample other than beam {beam}'s last")
 
     def check_margins(self):
         name = self.scenario.name

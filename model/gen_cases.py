@@ -296,6 +296,7 @@ def reset_dsp():
     run.act(sc.WAIT_IDLE, at_end=True)
     run.act(sc.READ, reg.INTERVAL, at_end=True)
     run.act(sc.READ_RANGE, reg.LATENCY, at_end=True)
+    run.act(sc.LATENCY_EXACT, argument=block.START_EDGES, at_end=True)
     read_registers(run, range(4))
     run.read_at_end(reg.root_address(3))
     return run

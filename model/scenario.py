@@ -27,6 +27,7 @@ ACCESS_AFTER_CFG_RESET  = 0x0E
 FIGURES                 = 0x0F
 WAIT_IDLE               = 0x10
 READ_RANGE              = 0x11
+LATENCY_EXACT           = 0x12
 
 
 @dataclass

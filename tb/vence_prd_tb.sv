@@ -313,6 +313,17 @@ module vence_prd_tb;
         report_held_data <= rep_data;
     end
 
+    // Edges of the latest sample and report transfers
+    int unsigned sample_edge = 0;
+    int unsigned report_edge = 0;
+
+    always @(posedge clk_dsp) begin
+        if (powered && rst_dsp_n && s_axis_tvalid && s_axis_tready)
+            sample_edge <= cycle;
+        if (powered && rst_dsp_n && rep_valid && rep_ready)
+            report_edge <= cycle;
+    end
+
     // ------------------------------------------------------------------------
     // Register port rules
     // ------------------------------------------------------------------------
@@ -481,6 +492,24 @@ module vence_prd_tb;
         $display("FIGURE report_latency_cycles %0d", latency[23:0]);
     endtask
 
+    // Only for a run in which one period was stored since the last reset, into
+    // an idle block. Its search starts the given number of edges after the
+    // last sample (Vence-PRD specification, section 6), and its last report is
+    // the latest one transferred.
+    task automatic check_latency(input int unsigned start_edges);
+        logic [31:0] latency;
+        int unsigned expected;
+        if (report_edge <= sample_edge + start_edges)
+            fail($sformatf("exact LATENCY read with the last report at edge %0d, not after the last sample at %0d",
+                           report_edge, sample_edge));
+        expected = report_edge - sample_edge - start_edges;
+        register_read(ADDR_LATENCY, latency);
+        if (latency !== 32'(expected))
+            fail($sformatf("LATENCY reads %0d, expected %0d from the last sample at edge %0d and the last report at %0d",
+                           latency, expected, sample_edge, report_edge));
+        bench_progress++;
+    endtask
+
     // Write with rst_dsp_n pulsed between the second and third cfg_clk edges
     // of the request. The clk_dsp side may already have written and raised
     // its acknowledge, which has then reached only the first synchronizer
@@ -588,6 +617,7 @@ module vence_prd_tb;
             8'h0F: print_figures();
             8'h10: wait_for_idle();
             8'h11: register_range(addr, argument);
+            8'h12: check_latency(argument);
             default: fail($sformatf("unknown action code %h", code));
         endcase
 

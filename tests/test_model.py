@@ -363,6 +363,31 @@ def test_interval_after_reset():
         assert low > corner.search_cycles
 
 
+def exact_latency_scenario(beams, extra_samples=0):
+    run = sc.Scenario("exact")
+    run.write_setup(reg.THRESHOLD, 0x0800)
+    periods = {beam: beam_words(20 + beam, [(4 + 9 * beam, 10, 40, 100)], 10) for beam in beams}
+    run.burst(periods, 600)
+    for _ in range(extra_samples):
+        run.sample(beams[0], 0)
+    run.act(sc.WAIT_IDLE, at_end=True)
+    run.act(sc.LATENCY_EXACT, argument=block.START_EDGES, at_end=True)
+    return run
+
+
+def test_exact_latency_read_of_one_search():
+    run = exact_latency_scenario([2])
+    for _, outcome in block.play(run):
+        assert outcome.action_values.get(1, block.START_EDGES) == block.START_EDGES
+        assert len(outcome.searches) == 1 and outcome.reports
+
+
+@pytest.mark.parametrize("beams, extra_samples", [([2, 5], 0), ([2], 3)])
+def test_exact_latency_read_is_refused(beams, extra_samples):
+    with pytest.raises(block.ScenarioError, match="exact LATENCY"):
+        block.play(exact_latency_scenario(beams, extra_samples))
+
+
 # ----------------------------------------------------------------------------
 # Vectors
 # ----------------------------------------------------------------------------
