@@ -110,10 +110,13 @@ flow-ci: place check-floorplan early
 # Function and project checks
 # ----------------------------------------------------------------------------
 
-.PHONY: model-test check-lanes function ci
+.PHONY: model-test check-lanes unit-bench function ci
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
+
+unit-bench:
+	python3 scripts/unit_bench.py
 
 check-lanes:
 	scripts/check_lanes.sh

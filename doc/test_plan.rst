@@ -16,7 +16,9 @@ report, every register read and every feedthrough output with vectors that the
 Python model writes into ``tests/cases/``. Each run is chosen by the plusarg
 ``+test=NAME`` and reads the vectors of ``tests/cases/NAME/``. A run ends with
 ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a run that stops making
-progress. All runs together take less than 40 s in Verilator.
+progress. All runs together take less than 40 s in Verilator. A unit
+testbench of the search statistics (section 4) reaches what the top level
+cannot reach in that time.
 
 In every run ``ft_in`` takes a new pseudo-random value in every cycle and
 ``ft_out`` is compared with the value driven two cycles earlier, through
@@ -174,7 +176,7 @@ read exactly only where it is 0. Elsewhere INTERVAL and LATENCY are read with
 action 0x11, whose bounds cover the values of every latency set of the lane
 count and 2,000 cycles on either side, rounded outward to whole units of 256.
 An error of a few cycles in a nonzero INTERVAL is therefore not seen by any
-run of this testbench.
+run of this testbench. The unit testbench of section 4 reads it exactly.
 
 LATENCY is also read exactly once, by action 0x12 at the end of ``reset_dsp``.
 The specification (section 6) fixes the start of a search in an idle block at
@@ -204,11 +206,43 @@ reads of ``registers`` cover both searches, so that a few of them wait. Which
 reads wait depends on the phase between the clocks and on the hardware latency,
 and the expected values do not.
 
-4 Surviving mutants
-===================
+4 Unit testbench of the search statistics
+=========================================
 
-One mutant of the sign-off draw survives every run. It lies in the search
-statistics of ``prd_sequencer.sv``, as the next table gives.
+``tb/prd_sequencer_tb.sv`` drives ``prd_sequencer`` alone through its own
+ports and reads INTERVAL and LATENCY from its outputs in every case below. It
+runs 33.6 million cycles, about 21 s in Verilator, because a unit this small
+reaches the 24-bit count in seconds where the top level would take minutes.
+
+.. table:: Unit testbench cases
+
+   ==========================================  =================================================
+   Case                                        Expected
+   ==========================================  =================================================
+   first search after reset                    INTERVAL and LATENCY stay 0
+   lone search, last report 5,203 edges on     LATENCY equal to the edges from start to leave
+   gaps of 8,000 and 7,000 edges               INTERVAL equal to the gap
+   last report after the next search started   LATENCY counted from the report's own search
+   shorter latency                             LATENCY unchanged
+   gap of 2^24 - 1 edges                       INTERVAL 2^24 - 1
+   gap of 2^24 + 777 edges                     INTERVAL 2^24 - 1, saturated
+   ==========================================  =================================================
+
+``make unit-bench`` (``scripts/unit_bench.py``) runs it on the RTL and on each
+mutant listed in ``tests/cases/sequencer_mutants.txt``, a copy of
+``prd_sequencer.sv`` with the listed lines changed. It fails unless the RTL
+passes and every mutant ends in ``BENCH FAIL``, and it stops when a listed
+line no longer holds the listed text. The list holds mutants 22 and 102 of the
+sign-off draw, written out as the draw describes them. The unit testbench is
+not one of sign-off's benches, so the sign-off draw does not count what it
+catches.
+
+5 Mutants
+=========
+
+One mutant of the sign-off draw survives every run of the top-level testbench.
+It lies in the search statistics of ``prd_sequencer.sv``, as the next table
+gives.
 
 .. table:: Surviving mutants
 
@@ -224,14 +258,17 @@ Mutant 102 shows only after 2^24 cycles without a search start, which is
 the other runs. One such run would exceed the 40 s allowed for all runs
 together, and gate-level simulation repeats every run eight times. The count
 cannot be forced instead, because the testbench must not reach inside the
-design.
+design. The unit testbench catches it through the sequencer's ports (INTERVAL
+777 after a gap of 2^24 + 777 edges, expected 16,777,215, in ``make
+unit-bench``), and sign-off still counts it as a survivor.
 
 Mutant 22, with ``last_leaves`` inverted as the condition that loads
 ``leave_time``, makes every LATENCY one cycle low. The range reads do not see
 it, and the exact LATENCY read of ``reset_dsp`` does. In the function checks
 (``make function``) of the commit that added that read, the sign-off draw
-records mutant 22 as caught by ``test=reset_dsp``, with 30 of 30 mutants of
-the whole draw and 19 of 20 in control logic caught.
+records mutant 22 as caught by ``test=reset_dsp`` (LATENCY 35,927 against
+35,928), with 30 of 30 mutants of the whole draw and 19 of 20 in control
+logic caught. The unit testbench catches it too.
 
 The reset value of the interval count reaches no output, because the first
 search after a reset reloads it before INTERVAL is first loaded.

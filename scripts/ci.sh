@@ -33,6 +33,9 @@ result model-test $?
 make check-lanes > build/ci/check-lanes.log 2>&1
 result check-lanes $?
 
+make unit-bench > build/ci/unit-bench.log 2>&1
+result unit-bench $?
+
 # Flow through placement, floorplan check and early sign-off
 make place > build/ci/place.log 2>&1
 result place $?
