@@ -65,9 +65,14 @@ extraction and then upsizes the drivers of pins within 5% of a slew or
 capacitance limit, which cleared the last slew and capacitance misses. The
 worst setup path keeps 0.4 ps of slack at the slow corner.
 
-Two mutants survive, LATENCY one cycle low (22) and the saturation of the
-24-bit interval count after 2^24 idle cycles (102). The test plan gives the
-reasons; no test sees either of them yet.
+The testbench reads LATENCY exactly once, in `reset_dsp`, from the search
+start rule of the specification (section 6), and so catches mutant 22
+(LATENCY one cycle low). Mutant 102, the saturation of the 24-bit interval
+count after 2^24 cycles without a search, is out of reach of a top-level run
+within the testbench's 40 s, and sign-off counts it as its one survivor. A
+unit testbench of the sequencer (`make unit-bench`, in CI) reaches that count
+through the sequencer's own ports and catches both mutants. The test plan
+gives the details.
 
 The hand-off views (`make handoff`) and `doc/integration.rst` give the
 close-2 figures, and the committed LEF and Liberty models are built from the
@@ -92,8 +97,9 @@ read from `$PDK_ROOT` and the OpenROAD flow scripts' platform files from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, lane check, testbench, coverage and mutants, the flow through placement, floorplan check and early sign-off |
+| `make ci` | the test command: model tests, lane check, unit testbench, testbench, coverage and mutants, the flow through placement, floorplan check and early sign-off |
 | `make vectors` | regenerates `tests/cases/` from the model |
+| `make unit-bench` | runs the sequencer's unit testbench on the RTL and on the mutants listed in `tests/cases/sequencer_mutants.txt` |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving its database in `build/flow/` |
 | `make signoff` | rebuilds the block to GDS through the repair and electrical ECO rounds, builds the hand-off views and runs `signoff` and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` passes through) |
 | `make unit-map` | draws the placed cells by unit (`build/flow/3_place_units.png`) |
@@ -106,7 +112,7 @@ read from `$PDK_ROOT` and the OpenROAD flow scripts' platform files from
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench and the sequencer's unit testbench |
 | `model/` | bit-exact Python model and the vector generator |
 | `tests/` | model tests and the generated vectors (`tests/cases/`) |
 | `flow/` | Tcl flow by stage, constraints by mode (`flow/sdc/`) |
