@@ -301,8 +301,10 @@ integration.
   own timing has no margin beyond the specification's uncertainty.
 - The timing models carry no derate, and the reset pins carry no removal
   figure.
-- The mutants for LATENCY one cycle low and for the saturation of the 24-bit
-  interval count after 2^24 idle cycles survive the testbench (test plan).
+- The saturation of the 24-bit interval count after 2^24 cycles without a
+  search is beyond the reach of the top-level testbench, so sign-off counts
+  its mutant as a survivor. The sequencer's unit testbench catches it (test
+  plan).
 - The RTL comparison proves 8,519 of 8,782 registers; the other 263 compare
   points rest on 64 random runs of 20,000 cycles.
 

@@ -437,13 +437,13 @@ Regions that reach FULL are searched one at a time, in the order in which they
 became full. The refinement of a beam runs while the next beam is searched. The
 next search may start while the refinement is busy, and its candidates wait
 until the refinement is free. Back-to-back searches start exactly
-131,072/``LANES`` cycles apart (32,768 at 4 lanes). A region that becomes full
-while no search runs, no candidate list waits and no other region is full is
-searched from the fourth clk_dsp edge after the edge that accepts its last
-sample. The refinement of a beam with four candidates takes about 9,350 cycles,
-so the last report of a beam leaves about 42,000 cycles after its search starts
-at 4 lanes (26,000 at 8), within the 48,000 allowed. The testbench's workload
-run measures 32,768 and 42,131 cycles.
+131,072/``LANES`` cycles apart (32,768 at 4 lanes). A period whose last sample
+is accepted while no region is busy (STATUS[7:0] is 0) is searched from the
+fourth clk_dsp edge after the edge that accepts that sample. The refinement of
+a beam with four candidates takes about 9,350 cycles, so the last report of a
+beam leaves about 42,000 cycles after its search starts at 4 lanes (26,000 at
+8), within the 48,000 allowed. The testbench's workload run measures 32,768 and
+42,131 cycles.
 
 A beam's next search can start while the last report of its previous search
 still waits in the report queue. The start time of every search is kept until

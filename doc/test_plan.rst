@@ -179,12 +179,14 @@ An error of a few cycles in a nonzero INTERVAL is therefore not seen by any
 run of this testbench. The unit testbench of section 4 reads it exactly.
 
 LATENCY is also read exactly once, by action 0x12 at the end of ``reset_dsp``.
-The specification (section 6) fixes the start of a search in an idle block at
-the fourth clk_dsp edge after the edge that accepts the period's last sample,
-and the testbench takes both edges it needs from the ports. The model refuses
-the action unless exactly one search has finished since the last reset, that
-search started without waiting, the block is idle, and the last sample
-transferred is the last sample of that search's period.
+The specification (section 6) fixes the start of the search of a period
+whose last sample is accepted while no region is busy, at the fourth clk_dsp
+edge after the edge that accepts that sample, and the testbench takes both
+edges it needs from the ports. The model refuses the action unless exactly one
+search has finished since the last reset, it started without waiting, the
+block is idle, and the last sample transferred is the last sample of that
+search's period. No other region can then have been busy when that period was
+stored, since a busy region is searched before the block is idle.
 
 In ``backpressure`` the last beam's one report enters the empty report queue
 and leaves in the next cycle. Its latency counted from the previous beam's

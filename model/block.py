@@ -18,9 +18,9 @@ BUSY = "busy"
 
 QUEUE_DEPTH = 8
 
-# A region that becomes full while the block is idle is searched from the
-# fourth clk_dsp edge after the edge that accepts its last sample (Vence-PRD
-# specification, section 6). Only the exact LATENCY read uses it.
+# A period whose last sample is accepted while no region is busy is searched
+# from the fourth clk_dsp edge after the edge that accepts that sample
+# (Vence-PRD specification, section 6). Only the exact LATENCY read uses it.
 START_EDGES = 4
 
 # A period start, a register latch or a read of a changing register must lie
@@ -593,7 +593,10 @@ class Block:
 
     # The testbench expects LATENCY from the edges of the last sample and the
     # last report that it transferred, so those must belong to one search
-    # that started without waiting, the only one since the last reset.
+    # that started without waiting, the only one since the last reset. A
+    # region is busy until its refinement ends, so with one search since the
+    # reset and the block idle, no other region was busy when that period was
+    # stored.
     def check_exact_latency(self):
         name = self.scenario.name
         searches = [search for search in self.finished if search[1] >= self.cleared_at]
