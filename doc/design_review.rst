@@ -66,7 +66,7 @@ each finding and whether it has passed on the design.
      - moderate
      - Scan ports carry 3.9 ns in func and 16 ns in shift.
      - ``signoff run --early`` in CI, timing check in both modes.
-     - The sdc and constrained checks pass in both modes (run route-0). In the sign-off run of close-2, slack passes in both modes at the slow, typical and fast corners (shift: +1.068 ns of setup and +0.067 ns of hold).
+     - The sdc and constrained checks pass in both modes (run route-0). In the sign-off runs of close-2 and of close-3 (commit 8b3baa9, a fresh clone), slack passes in both modes at the slow, typical and fast corners (shift: +1.068 ns of setup and +0.067 ns of hold).
    * - R8
      - A shift-mode uncertainty of 0.261 ns fails the 3% rule at 40 ns.
      - moderate
@@ -78,7 +78,7 @@ each finding and whether it has passed on the design.
      - moderate
      - The SRAM clock pins lead the read-data registers by about 0.9 ns at the slow corner.
      - Hold at both corners in the sign-off timing check, hold cell count in the run record.
-     - Closed. The lead is 0.886 ns at the slow corner after the clock tree of run close-2 and 0.803 ns routed (0.375 ns at the fast corner). The address, enable and write registers stand beside their SRAM pins, and hold at every SRAM pin passes in both modes at the slow, typical and fast corners in the sign-off run of close-2 (worst hold of the block +0.067 ns, fast, at a read-data register). The global-route estimate of the branch reads the lead low (0.55 ns at slow), so the flow judges hold at the SRAM pins there against -0.3 ns.
+     - Closed. The lead is 0.886 ns at the slow corner after the clock tree of runs close-2 and close-3 and 0.803 ns routed (0.375 ns at the fast corner). The address, enable and write registers stand beside their SRAM pins, and hold at every SRAM pin passes in both modes at the slow, typical and fast corners in the sign-off runs of close-2 and close-3 (worst hold of the block +0.067 ns, fast, at a read-data register). The global-route estimate of the branch reads the lead low (0.55 ns at slow), so the flow judges hold at the SRAM pins there against -0.3 ns.
 
 2 Second review
 ===============

@@ -15,8 +15,10 @@ Vence-PRD integration notes
 eight 512x64 SRAMs and 59,429 standard cells (fill excluded). Unless another
 run is named, every figure in this document comes from run close-2, the
 frozen outline routed to GDS, repaired in two ECO rounds and taken through a
-whole sign-off run, which ends SIGNOFF PASS. Section 13 lists what remains
-known about the block.
+whole sign-off run, which ends SIGNOFF PASS. Run close-3 built the same
+layout again from a fresh clone (release 1.1), with the same stage reports,
+netlist, LEF and timing models, so these figures hold for both. Section 13
+lists what remains known about the block.
 
 The views below are built by ``make handoff`` into ``build/handoff/`` from the
 final database, which the make variable ``FINAL_ODB`` names

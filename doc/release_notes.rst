@@ -7,6 +7,43 @@
 Vence-PRD release notes
 =========================
 
+1.1
+===
+
+Released: the ``vence_prd`` hard macro of 1.0, rebuilt from a fresh clone of
+the repository in run close-3. The RTL, constraints, flow and committed views
+are those of 1.0. The netlist, the LEF, both Liberty models and the SDC of
+both modes have the checksums of 1.0, the SPEF files differ only in their date
+lines, and the GDS only in the dates of its library and structure records
+(``runs/release.rst``).
+
+Changes against 1.0:
+
+- The testbench reads LATENCY exactly after the single search of
+  ``reset_dsp`` and catches the mutant for LATENCY one cycle low (22).
+  Sign-off's draw is now caught whole (30 of 30), and 19 of 20 mutants in
+  control logic.
+- A unit testbench of the sequencer (``make unit-bench``, in CI) reads
+  INTERVAL and LATENCY exactly, across the saturation of the 24-bit interval
+  count, and catches mutants 22 and 102.
+- The specification gives the start of a search in an idle block (the fourth
+  clk_dsp edge after the period's last sample) and states that INTERVAL
+  saturates.
+
+Run and commit: run close-3 (``runs/close3.rst``), signed off by ``make
+signoff SIGNOFF_FLAGS=--record`` on a fresh clone (SIGNOFF PASS, 30 checks)
+and by the release run in ``runs/release.rst``. Tag v1.1.
+
+Open or known:
+
+- The worst setup path keeps 0.4 ps of slack at the slow corner.
+- The mutant for the saturation of the interval count (102) survives the
+  top-level testbench, since a top-level run would need 2^24 cycles without a
+  search. The unit testbench catches it, and sign-off does not count that
+  bench.
+- The RTL comparison rests 263 of 28,757 compare points on random runs.
+- The timing models carry no derate and the reset pins no removal figure.
+
 1.0
 ===
 

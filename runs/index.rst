@@ -25,6 +25,7 @@ lines.
    close-1   c70770b  sign-off       +0.041    0         +0.062     0         0                 2,321,291   close
    close-2a  18bdfb5  global route   +0.066    0         -0.207     0         n/a               n/a         close2
    close-2   e51663e  sign-off       +0.0004   0         +0.067     0         0                 2,323,797   close2
+   close-3   a4bbfb6  sign-off       +0.0004   0         +0.067     0         0                 2,323,797   close3
    ========  =======  =============  ========  ========  =========  ========  ================  ==========  ===========
 
 The global route of each run that reached detailed routing is given below:
@@ -38,7 +39,10 @@ inside the detector, from the global routes and from the detailed routes.
    freeze-4  0         292,320                 278,051                   1,024,798              708,973
    close-1   0         254,700                 240,211                   1,030,435              718,046
    close-2   0         254,671                 240,269                   1,030,968              718,822
+   close-3   0         254,671                 240,269                   1,030,968              718,822
    ========  ========  ======================  ========================  =====================  =======================
 
-Release 1.0 was judged on the close-2 database by a release run of its own,
-recorded in ``release.rst``.
+Run close-3 rebuilt the block from a fresh clone and reproduced close-2 in
+every stage report. Release 1.0 was judged on the close-2 database and release
+1.1 on the close-3 database, each by a release run of its own, recorded in
+``release.rst``.

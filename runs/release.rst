@@ -1,14 +1,64 @@
 .. ============================================================================
 .. release.rst
-.. Release run of version 1.0
+.. Release runs of versions 1.0 and 1.1
 .. ============================================================================
 
-============================
-Run record: release 1.0
-============================
+=======================
+Run record: releases
+=======================
 
-1 Run
-=====
+1 Release 1.1
+=============
+
+1.1 Run
+-------
+
+The release run is ``signoff run signoff/vence_prd.toml --release`` on the
+database of run close-3 (``runs/close3.rst``), built from a fresh clone, after
+``make signoff SIGNOFF_FLAGS=--record`` on the same clone had ended SIGNOFF
+PASS with figures equal to those in ``runs/signoff.csv``. The project files
+that build the block and judge it were those of commit 8b3baa9, which the tag
+v1.1 carries unchanged.
+
+1.2 Verdict
+-----------
+
+The release run ended SIGNOFF PASS with the release bars: 31 checks passed
+(the 30 of the close-3 run and record, which found the run's 20 recorded
+figures equal to ``runs/signoff.csv``), and frozen, levels and faults did not
+apply. Nothing was open: ``signoff/pending`` holds no row. The mutant check
+caught 30 of 30 mutants of the whole draw and 19 of 20 in control logic,
+with mutant 102 the one survivor. DRC ran without the kit's extra rules, as a
+release of this size does. The run took 24 minutes at 8 threads.
+
+1.3 Views
+---------
+
+The hand-off views were built by ``make handoff`` from the close-3 database.
+Their SHA-256 checksums follow. The netlist, LEF, Liberty and SDC checksums
+equal those of release 1.0. The SPEF files differ from 1.0's only in their
+``*DATE`` line, and the GDS only in the dates of its library and structure
+records. With the dates of all 208 BGNLIB and BGNSTR records set to zero, the
+GDS of 1.0 and of 1.1 give the last checksum below.
+
+.. code-block:: text
+
+   33c1f46c11754eb7979891021202d1e2d2b7b5b8cc0a68204a254352cfcd26a8  vence_prd.gds
+   4d760679aa5291aca1d4e9e6874757467062b852ee39f23a19fe6d917ee28227  vence_prd.v
+   83b1f014a9183f23e672fe418c167fbf7a0eac6a4b2273b4b44cc2c3a0a8d3f3  vence_prd_slow.spef
+   5cbf58092b4c15e84403bac87a738a0a25b203a4175627f5d1eeb69ac6647d0b  vence_prd_fast.spef
+   ea30ab15dd8f3661dbe8f37ecf720f93b0b63b4aa60c776b8c1b99afe19ad023  vence_prd.lef
+   fd336a54c776d2ad7082e3b37f2dba5c53b4a2f8fba8508cbf4f86dfeee6ad5d  vence_prd_slow.lib
+   8d53b316f74b88f2ac1e496e2483955362e1d85294919b5241ac90da3da47e9f  vence_prd_fast.lib
+   97d1817d7a68ddc6a799cfc3813eb08e4e153eb108fd2746988158dc9121c9c6  sdc/func.sdc
+   1d953d4cfcfba97bd34f5f1a999188ae74c8e4de43e2b79247a7999d42d283f0  sdc/shift.sdc
+   d0d70fa783511f7da65330269bfa8801e012d2c46e9646e92c89f44f7e0734f0  vence_prd.gds, dates set to zero
+
+2 Release 1.0
+=============
+
+2.1 Run
+-------
 
 The release run is ``signoff run signoff/vence_prd.toml --release`` on the
 database of run close-2 (``build/flow/7_eco.odb`` and its GDS), after
@@ -20,8 +70,8 @@ which the tag v1.0 carries unchanged. The layout was built from an empty build
 folder as ``runs/close2.rst`` describes; it was not built again from a fresh
 clone of the release commit.
 
-2 Verdict
-=========
+2.2 Verdict
+-----------
 
 The release run ended SIGNOFF PASS with the release bars: 31 checks passed
 (the 30 of the close-2 run and record, which found the run's 20 recorded
@@ -29,8 +79,8 @@ figures equal to ``runs/signoff.csv``), and frozen, levels and faults did not
 apply. Nothing was open: ``signoff/pending`` holds no row. DRC ran without
 the kit's extra rules, as a release of this size does.
 
-3 Views
-=======
+2.3 Views
+---------
 
 The hand-off views were built by ``make handoff`` from the close-2 database.
 The LEF and the two Liberty models are committed under ``views/`` and held
@@ -52,8 +102,8 @@ not committed. Their SHA-256 checksums:
 The netlist and both SPEF files equal those that sign-off wrote and compared
 (``make check-views``), and the GDS is the one sign-off's DRC and LVS read.
 
-4 Figures
-=========
+2.4 Figures
+-----------
 
 The figures of the release are those of run close-2 (``runs/close2.rst``,
 section 6, and ``runs/signoff.csv``): setup +0.0004 ns at the slow corner in
