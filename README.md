@@ -84,10 +84,11 @@ close-2 figures, which close-3 repeats, and the committed LEF and Liberty
 models, built from the close-2 layout, are equal to those built from close-3
 and held so by sign-off.
 
-Release 1.0 (tag `v1.0`) is made from run close-2: a `signoff run --release`
-of its database ended SIGNOFF PASS with nothing open. `doc/release_notes.rst`
-says what was released and what is known to remain, and `runs/release.rst`
-gives the checksums of the hand-off views.
+Release 1.0 (tag `v1.0`) is made from run close-2 and release 1.1 (tag
+`v1.1`) from run close-3: a `signoff run --release` of each database ended
+SIGNOFF PASS with nothing open (31 checks). `doc/release_notes.rst` says what
+was released and what is known to remain, and `runs/release.rst` gives the
+checksums of the hand-off views.
 
 The runs are named in `runs/index.rst` with their commits.
 
