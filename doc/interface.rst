@@ -58,6 +58,8 @@ number. A sample is transferred in every cycle in which ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. ``s_axis_tready`` is high in every cycle
 except while the clk_dsp domain is in reset, so the stream is never stalled. A
 sample that cannot be stored is dropped and counted, as section 4 describes.
+A sample of a disabled period (section 3) is accepted and discarded without a
+count.
 
 1.2 Reports
 -----------
@@ -105,11 +107,13 @@ ports when one domain alone is reset.
    ===============  ===============================================================================
    ``rst_dsp_n``    ``s_axis_tready`` and ``rep_valid`` are low from the assertion until the
                     second clk_dsp edge after the release. Queued reports are lost, every
-                    register returns to its reset value, and every region of the buffer is freed.
-                    No register access is acknowledged until the reset has ended. ``ft_out``
-                    keeps its two-cycle latency, and the cfg_clk side keeps running.
+                    register returns to its reset value (BEAM_ENABLE to 0x0000_00FF), and every
+                    region of the buffer is freed. No register access is acknowledged until the
+                    reset has ended. ``ft_out`` keeps its two-cycle latency, and the cfg_clk side
+                    keeps running.
    ``rst_cfg_n``    ``reg_ack`` is low from the assertion, and an access in progress is abandoned.
-                    The clk_dsp side keeps running, with its registers and reports.
+                    The clk_dsp side keeps running, with its registers (BEAM_ENABLE included) and
+                    reports.
    ===============  ===============================================================================
 
 After ``rst_dsp_n`` ends, a beam must be idle for longer than IDLE_GAP cycles
@@ -124,26 +128,27 @@ every register is reset by ``rst_dsp_n``. Writes to RO registers are ignored.
 
 .. table:: Register map
 
-   ===========  ==========  ======  ============  ==========================================================
-   Address      Name        Access  Reset         Content
-   ===========  ==========  ======  ============  ==========================================================
-   0x000        ID          RO      0x5052_4401   block identifier
-   0x008        STATUS      RO      0             [7:0] region busy per beam, [8] search active,
-                                                  [9] refinement active, [13:10] report queue level
-   0x00C        THRESHOLD   RW      0x0000_1000   [15:0] threshold factor, unsigned, in units of 2^-16
-   0x010        IDLE_GAP    RW      0x0000_0100   [15:0] idle gap that starts a period, in clk_dsp cycles
-   0x014        LANES       RO      LANES         [3:0] number of sample lanes
-   0x020 + 4b   ENERGY[b]   RO      0             [23:0] energy of the last stored period of beam b
-   0x040 + 4b   DROPS[b]    RO      0             [15:0] periods dropped, [31:16] samples dropped, both
-                                                  saturating
-   0x070        INTERVAL    RO      0             [23:0] cycles between the starts of the last two searches,
-                                                  saturating
-   0x074        LATENCY     RO      0             [23:0] largest number of cycles from a search start to the
-                                                  last report of that search leaving
-   0x078        COUNTS      RO      0             [15:0] searches completed, [31:16] reports sent, both
-                                                  wrapping
-   0x400 + 4i   ROOT[i]     RW      64 (i + 1)    [15:0] phase step of root entry i, for i = 0 to 63
-   ===========  ==========  ======  ============  ==========================================================
+   ===========  ===========  ======  ============  ==========================================================
+   Address      Name         Access  Reset         Content
+   ===========  ===========  ======  ============  ==========================================================
+   0x000        ID           RO      0x5052_4402   block identifier, [7:0] revision
+   0x008        STATUS       RO      0             [7:0] region busy per beam, [8] search active,
+                                                   [9] refinement active, [13:10] report queue level
+   0x00C        THRESHOLD    RW      0x0000_1000   [15:0] threshold factor, unsigned, in units of 2^-16
+   0x010        IDLE_GAP     RW      0x0000_0100   [15:0] idle gap that starts a period, in clk_dsp cycles
+   0x014        LANES        RO      LANES         [3:0] number of sample lanes
+   0x018        BEAM_ENABLE  RW      0x0000_00FF   [7:0] period enable, bit b for beam b
+   0x020 + 4b   ENERGY[b]    RO      0             [23:0] energy of the last stored period of beam b
+   0x040 + 4b   DROPS[b]     RO      0             [15:0] periods dropped, [31:16] samples dropped, both
+                                                   saturating
+   0x070        INTERVAL     RO      0             [23:0] cycles between the starts of the last two searches,
+                                                   saturating
+   0x074        LATENCY      RO      0             [23:0] largest number of cycles from a search start to the
+                                                   last report of that search leaving
+   0x078        COUNTS       RO      0             [15:0] searches completed, [31:16] reports sent, both
+                                                   wrapping
+   0x400 + 4i   ROOT[i]      RW      64 (i + 1)    [15:0] phase step of root entry i, for i = 0 to 63
+   ===========  ===========  ======  ============  ==========================================================
 
 A write takes effect in the clk_dsp cycle in which the block performs it,
 before ``reg_ack`` rises. STATUS[7:0] shows a region as busy from the storing
@@ -153,6 +158,12 @@ refinement. The report queue level counts the reports that wait for
 ``rep_ready``, at most eight. LATENCY counts a report from the start of its
 own search, which is kept until the report leaves, even when the beam's next
 search has started meanwhile.
+
+The ingress reads bit b of BEAM_ENABLE at the sample that starts a period of
+beam b and keeps it for that period. A period that starts with its bit low is
+disabled. Its samples are accepted and discarded, nothing is written to the
+buffer, and the region, ENERGY[b] and DROPS[b] stay as they were. The block
+specification gives the rules of period capture in section 5.1.
 
 4 Requests that meet
 ====================
@@ -183,6 +194,19 @@ the next table gives, or the order is free and both outcomes are allowed.
    Write to THRESHOLD during a search             The value is read once per beam, when its search starts. Near
                                                   that point the order is free.
    Write to IDLE_GAP while samples arrive         Used from the next sample on.
+   Write to BEAM_ENABLE near a period start       The order is free, as for THRESHOLD. The whole period follows
+                                                  either the old or the new bit, and is never stored in part and
+                                                  discarded in part.
+   Write to BEAM_ENABLE during a period           The period keeps the bit that was read at its start. A period
+                                                  being stored is stored, searched and reported, and a disabled
+                                                  period is discarded to its end. The new bit applies from the
+                                                  next period start.
+   Disabled period, region in CAPTURE             Accepted and discarded. The partial period stays in CAPTURE, and
+                                                  the next enabled period drops it (periods dropped + 1, once) and
+                                                  is stored from sample 0.
+   Disabled period, region busy                   Accepted and discarded. The region, ENERGY[b] and both counts of
+                                                  DROPS[b] stay as they were, and the stored period is searched
+                                                  and reported.
    Read of ENERGY, DROPS, COUNTS, INTERVAL,       The old or the new value, never a mix of the two.
    LATENCY or STATUS while the block updates it
    Reports under back-pressure                    The queue holds eight reports. When it is full the refinement
@@ -196,7 +220,31 @@ the next table gives, or the order is free and both outcomes are allowed.
    ``rst_cfg_n`` during an access                 ``reg_ack`` stays low. A write may or may not have taken effect,
                                                   and its data is never torn, because the address and data are
                                                   held in registers that no reset clears.
+   ``rst_dsp_n`` with BEAM_ENABLE written         BEAM_ENABLE returns to 0x0000_00FF, which enables every beam. The
+                                                  reset ends every period, and the rest of a burst that it cut is
+                                                  dropped and counted, also where that period was disabled.
+   ``rst_cfg_n`` with BEAM_ENABLE written         BEAM_ENABLE keeps its value, and the clk_dsp side goes on
+                                                  storing and discarding periods by it.
    Sample or request in the first cycle after     The sample waits for ``s_axis_tready``, is then accepted and is
    a reset ends                                   counted as dropped, because the idle counters start at 0. The
                                                   request is served.
    =============================================  ===================================================================
+
+5 Revision history
+==================
+
+The revisions of the interface are given in the next table. The block of
+release 1.1 remains release 1.1, and its ID reads 0x5052_4401 (revision 1).
+
+.. table:: Releases
+
+   =======  =============  ================================================================
+   Release  ID             Change
+   =======  =============  ================================================================
+   1.1      0x5052_4401    signed-off interface, revision 1
+   1.2      0x5052_4402    BEAM_ENABLE at 0x018 (sections 2, 3 and 4), revision 2
+   =======  =============  ================================================================
+
+With BEAM_ENABLE at its reset value the block of release 1.2 behaves as release
+1.1, except for two reads. ID returns 0x5052_4402, and 0x018, which release 1.1
+does not list and reads as 0, returns 0x0000_00FF.

@@ -17,9 +17,10 @@ eight 512x64 single-port SRAMs, which hold one PRACH period of every beam
 the detector correlates the differential products of the beam against the 64
 entries of the root table at lags 1 and 2. Up to four candidates above an
 energy-scaled threshold pass to the refinement, which estimates the frequency
-offset and the timing advance and sends one 64-bit report per candidate. The
-block also carries the payload's 136-bit downlink sample bus from west to east
-through two register stages.
+offset and the timing advance and sends one 64-bit report per candidate. Each
+beam has an enable bit, and the periods of a disabled beam are neither stored
+nor searched. The block also carries the payload's 136-bit downlink sample bus
+from west to east through two register stages.
 
 The block is one flat level, ``vence_prd``, on IHP SG13G2. It runs at
 115 MHz on ``clk_dsp`` at the slow corner (1.08 V, 125 C), with a register
@@ -83,11 +84,12 @@ flops directly. The next table gives the effect of each reset alone.
    Reset            Effect
    ===============  ===============================================================================
    ``rst_dsp_n``    Clears the ingress, the region states, the buffer's write queue, the detector,
-                    the select, the refinement, the report queue and every register.
+                    the select, the refinement and the report queue, and returns every register to
+                    its reset value (BEAM_ENABLE to 0xFF, which enables every beam).
                     ``s_axis_tready`` and ``rep_valid`` are low while it lasts. No register access
                     is acknowledged during it. The feedthrough and the cfg_clk domain keep running.
    ``rst_cfg_n``    Returns the cfg side of the register port to idle with ``reg_ack`` low. The
-                    clk_dsp domain keeps running and keeps its registers.
+                    clk_dsp domain keeps running and keeps its registers, BEAM_ENABLE included.
    ===============  ===============================================================================
 
 3.2 Register crossing
@@ -123,9 +125,11 @@ The crossing is bounded to one clk_dsp period in both modes.
 The register map is part of the interface specification (section 3). The
 clk_dsp side performs each access in one cycle, except that a ROOT read waits
 up to three cycles while the correlator uses the table's one read port.
-THRESHOLD is read once per beam, when its search starts. The two ROOT entries
-of a pair are read once, when the pair's lag-1 pass starts, and every result
-of the pair carries the value that was read, on to the refinement.
+THRESHOLD is read once per beam, when its search starts. Bit b of BEAM_ENABLE
+is read by the ingress at the sample that starts a period of beam b
+(section 5.1). The two ROOT entries of a pair are read once, when the pair's
+lag-1 pass starts, and every result of the pair carries the value that was
+read, on to the refinement.
 
 5 Data path
 ===========
@@ -141,11 +145,14 @@ period of one beam.
 Each beam has an idle counter, which counts the cycles since its last
 accepted sample and saturates at 65,535. The counter is cleared by
 ``rst_dsp_n`` and by each sample of the beam. A sample starts a new period when
-the beam's counter is greater than IDLE_GAP.
+the beam's counter is greater than IDLE_GAP. At that sample the ingress reads
+bit b of BEAM_ENABLE and keeps it for the whole period. A period whose bit is
+high is enabled. The samples of a beam between ``rst_dsp_n`` and its first
+period start are handled as an enabled period.
 
 Each beam's region of the buffer is in one of the states FREE, CAPTURE, FULL,
-SEARCH and REFINE. FULL, SEARCH and REFINE are busy. A sample of beam b is
-handled as follows.
+SEARCH and REFINE. FULL, SEARCH and REFINE are busy. A sample of an enabled
+period of beam b is handled as follows.
 
 .. table:: Sample handling
 
@@ -168,6 +175,21 @@ The energy of a stored period is
 
 at most 4,096 a sample and 2^23 a beam, so the 24-bit accumulator cannot
 overflow. ENERGY[b] is loaded when the period's last sample is stored.
+
+A period whose bit is low is disabled. Its samples are accepted
+(``s_axis_tready`` as for any beam) and discarded. Nothing is written to the
+buffer, and the region's state, ENERGY[b] and both counts of DROPS[b] stay as
+they were, whatever the state of the region. A region in CAPTURE therefore
+keeps its partial period, and the next enabled period of the beam drops it
+(periods dropped + 1, once) and is stored from sample 0, as the table above
+gives. The enable never frees a region.
+
+A change of the bit applies from the next period start of the beam. A bit
+cleared while the region is CAPTURE, FULL, SEARCH or REFINE leaves the period
+in progress to be stored, searched and reported. A bit set during a disabled
+period leaves the rest of that period discarded, and the next period is
+stored. The order of a write and a period-start sample near it is free, as for
+THRESHOLD, and the whole period follows either the old or the new value.
 
 5.2 Buffer
 ----------
@@ -510,6 +532,13 @@ with the Python model's vectors. Its workload run stores eight beams with
 preambles and prints ``FIGURE search_cycles`` (from INTERVAL), ``FIGURE lanes``
 and ``FIGURE report_latency_cycles`` (from LATENCY).
 
+For release 1.2 the vectors of the 1.1 runs that read ID or 0x018 are
+regenerated from the model for revision 2, and every other 1.1 vector must pass
+unchanged. The runs ``beam_enable``, ``enable_capture``, ``enable_race`` and
+``enable_reset`` write BEAM_ENABLE. They cover disabled beams, a beam disabled
+in mid-capture and enabled again, a write near a period start, and each reset
+alone with a mask written.
+
 10 Size
 =======
 
@@ -546,3 +575,55 @@ synthesized to 69,968 cells and placed to 76,577, and at 4 lanes to 50,982
 and 57,061 (both before the Booth multipliers). 4 lanes came nearer the
 estimate, so ``LANES`` is 4. Neither setting comes near it, and no function
 was cut to get closer. The run record of the trial count gives the details.
+
+11 Revision history
+===================
+
+The releases of the block are given in the next table. The block of release
+1.1 remains release 1.1, and its ID reads revision 1.
+
+.. table:: Releases
+
+   =======  =============  ================================================================
+   Release  ID             Change
+   =======  =============  ================================================================
+   1.1      0x5052_4401    signed-off block, revision 1
+   1.2      0x5052_4402    BEAM_ENABLE at 0x018 (sections 3.1, 4 and 5.1), revision 2
+   =======  =============  ================================================================
+
+No port, pin, SRAM or clock is added in release 1.2, and the sequencer,
+detector, select and refinement are unchanged. With BEAM_ENABLE at its reset
+value the block behaves as release 1.1, except for the reads of ID and of
+0x018 (interface specification, section 5).
+
+11.1 Release 1.2 ECO
+--------------------
+
+Release 1.2 is a functional ECO on the final database of release 1.1, as make
+rebuilds it from the committed files. The 1.1 RTL, testbench, flow and sign-off
+configuration are kept, so that release 1.1 can still be rebuilt and signed
+off, and the RTL and testbench changes are patches that make applies to a
+copy. The netlist change is a scripted patch of the eight BEAM_ENABLE flops
+with their decode and read-back, one discard flag a beam, and the gates that
+qualify the ingress's store, drop and capture-start decisions. Every unchanged
+register and cone of 1.1 is reused with its sizing and repair. The patched RTL
+is synthesized only as the reference for the equivalence and RTL checks.
+
+Every 1.1 instance keeps its place and size. In the 1.1 layout the ingress is
+placed beside the control unit, east of the west SRAM column, so the enable
+wires do not cross that column. The BEAM_ENABLE flops are placed beside the
+register port's read-hold and write-data registers, where the write data and
+the read-back meet, so only the eight enable wires run to the ingress. The
+other new cells stand in free sites beside their connections. New flops are
+scan flops stitched into the nearest clk_dsp chain, with no chain above 700
+flops. They are clocked from existing leaf buffers within the kit's fanout
+limit of 8, and no leaf buffer is added. Routing is incremental. The
+routed ECO database is extracted before any repair, and one repair round works
+only on new and touched nets, with every 1.1 instance locked and not resized.
+The 1.1 repair rounds are not run again over the whole design.
+
+The ECO has its own sign-off configuration with the specification's limits. Its
+frozen table compares ports, pins and their order, the outline, the placement
+and the clock tree with the 1.1 database, and lists the added sinks and any
+added leaf buffer as exceptions with their reason. Its own goals bound the
+cells added, removed, resized and moved and the nets rerouted.
