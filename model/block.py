@@ -105,10 +105,15 @@ def normalized_before(scenario, action):
 
 
 class Block:
-    def __init__(self, scenario, corner):
+    # free_choice "stored" or "discarded" times each write beside the
+    # stimulus so that every free beam's period is stored or discarded. With
+    # None the write lands at the corner's access point.
+    def __init__(self, scenario, corner, revision=1, free_choice=None):
         self.scenario = scenario
         self.corner = corner
-        self.registers = reg.RegisterFile(corner.lanes)
+        self.revision = revision
+        self.free_choice = free_choice
+        self.registers = reg.RegisterFile(corner.lanes, revision)
         self.events = []
         self.sequence = 0
         self.now = 0
@@ -120,6 +125,9 @@ class Block:
         self.changes = {}
         self.settled = 0
         self.finished = []
+        self.enable_writes = []
+        self.period_starts = []
+        self.beside_end = None
         self.clear_state(0, 0)
 
     # ------------------------------------------------------------------
@@ -153,6 +161,7 @@ class Block:
         self.last_accept = None
         self.period_end = [None] * reg.BEAMS
         self.prompt_starts = set()
+        self.discarding = [False] * reg.BEAMS
 
     def schedule(self, time, kind, payload=None):
         self.sequence += 1
@@ -182,7 +191,10 @@ class Block:
 
     def write_register(self, time, address, data, window):
         address &= 0xFFC
+        old_enable = self.registers.beam_enable
         self.registers.write(address, data)
+        if address == reg.BEAM_ENABLE and self.revision >= 2:
+            self.enable_writes.append((window, old_enable, self.registers.beam_enable))
         if address == reg.THRESHOLD:
             self.threshold_log.append((time, self.registers.threshold))
         if reg.ROOT <= address < reg.ROOT + 4 * reg.ROOT_ENTRIES:
@@ -235,6 +247,16 @@ class Block:
             raise ScenarioError(f"{self.scenario.name}: beam {beam} gap {gap} at {time} is near IDLE_GAP {idle_gap}")
         region = self.regions[beam]
         new_period = min(gap, 65535) > idle_gap
+
+        # Beam enable, read once at the period start
+        # A discarded period leaves the region, ENERGY and DROPS as they
+        # were, also a partial period in CAPTURE.
+        if new_period:
+            self.period_starts.append((time, beam))
+            self.discarding[beam] = not self.registers.enabled(beam)
+        if self.discarding[beam]:
+            return
+
         if new_period:
             if region.state == BUSY:
                 region.busy_since.append(time)
@@ -410,6 +432,9 @@ class Block:
     def step(self):
         time, _, kind, payload = heapq.heappop(self.events)
         self.now = max(self.now, time)
+        if kind == "write":
+            self.write_register(time, *payload)
+            return
         self.change("status", time)
         if kind == "full":
             self.full_queue.append((payload, time))
@@ -505,6 +530,8 @@ class Block:
             base = moment
             chain = moment
 
+        if self.beside_end is not None:
+            chain = max(chain, self.beside_end)
         end = self.run_until_idle(chain)
         final_values = [(address, self.read_register(address, (end, end + corner.access), end))
                         for address in self.scenario.final_reads]
@@ -521,6 +548,10 @@ class Block:
         point = start + int(access * corner.access_point)
         window = (start, start + access)
         value = None
+        if code not in (sc.REP_READY_LOW, sc.REP_READY_HIGH, sc.REP_READY_RANDOM, sc.WAIT) \
+                and self.beside_end is not None and start <= self.beside_end + MARGIN:
+            raise ScenarioError(f"{self.scenario.name}: action 0x{code:02x} at {start} meets the write "
+                                f"beside the stimulus that ends at {self.beside_end}")
         if code in (sc.REP_READY_LOW, sc.REP_READY_HIGH, sc.REP_READY_RANDOM):
             mode = {sc.REP_READY_LOW: "low", sc.REP_READY_HIGH: "high", sc.REP_READY_RANDOM: "random"}[code]
             self.set_mode(start, mode)
@@ -533,6 +564,11 @@ class Block:
             self.advance(point)
             self.write_register(point, action.address, action.argument, window)
             end = start + access
+        elif code == sc.WRITE_BESIDE:
+            moment = self.beside_moment(action, start, point)
+            self.schedule(moment, "write", (action.address, action.argument, window))
+            self.beside_end = start + access
+            end = start + 2
         elif code == sc.READ:
             value = self.read_register(action.address, window, point)
             end = start + access
@@ -591,6 +627,23 @@ class Block:
             raise ScenarioError(f"{self.scenario.name}: unknown action code 0x{code:02x}")
         return end, base, ready, value
 
+    # The samples go on while this write crosses, so the order of the write
+    # and the period starts of the free beams is left to the corner, or set
+    # by free_choice to the one that stores or discards all of them.
+    def beside_moment(self, action, start, point):
+        if action.address & 0xFFC != reg.BEAM_ENABLE or self.revision < 2:
+            raise ScenarioError(f"{self.scenario.name}: only BEAM_ENABLE is written beside the stimulus")
+        if self.free_choice is None:
+            return point
+        free = sum(1 << beam for beam in self.scenario.free_beams)
+        changed = (self.registers.beam_enable ^ action.argument) & free
+        setting = action.argument & changed
+        if setting not in (0, changed):
+            raise ScenarioError(f"{self.scenario.name}: a write beside the stimulus both sets and clears "
+                                f"free beams")
+        new_first = (setting == changed) == (self.free_choice == "stored")
+        return start if new_first else start + self.corner.access
+
     # The testbench expects LATENCY from the edges of the last sample and the
     # last report that it transferred, so those must belong to one search
     # that started without waiting, the only one since the last reset. A
@@ -610,6 +663,25 @@ class Block:
 
     def check_margins(self):
         name = self.scenario.name
+
+        # BEAM_ENABLE against the period starts of the beams whose bit it changes
+        # A free beam has one period start inside such a write, where either
+        # value may apply. Every other start keeps the margin.
+        races = {beam: [] for beam in self.scenario.free_beams}
+        for (write_start, write_end), old, new in self.enable_writes:
+            for time, beam in self.period_starts:
+                if not (old ^ new) >> beam & 1:
+                    continue
+                if beam in races and write_start < time < write_end:
+                    races[beam].append(time)
+                elif write_start - MARGIN < time < write_end + MARGIN:
+                    raise ScenarioError(f"{name}: BEAM_ENABLE write at {write_start} changes beam {beam}, "
+                                        f"whose period starts at {time}")
+        for beam, times in races.items():
+            if len(times) != 1:
+                raise ScenarioError(f"{name}: free beam {beam} starts {len(times)} periods inside writes "
+                                    f"of its bit, not one")
+
         for (write_start, write_end), address in self.writes:
             for (latch_start, latch_end), latched in self.latches:
                 if latched == address and write_start - MARGIN < latch_end and latch_start < write_end + MARGIN:
@@ -637,14 +709,13 @@ def cached_period(beam, words, steps, threshold):
     return _period_cache[key]
 
 
-def play(scenario, corners=CORNERS):
-    outcomes = [(corner, Block(scenario, corner).run()) for corner in corners]
+def play(scenario, corners=CORNERS, revision=1):
+    outcomes = [(corner, Block(scenario, corner, revision).run()) for corner in corners]
     reference_corner, reference = outcomes[0]
     for corner, outcome in outcomes[1:]:
-        same = (outcome.reports == reference.reports
+        same = (fixed_reports(outcome.reports, scenario) == fixed_reports(reference.reports, scenario)
                 and masked(outcome.action_values, scenario) == masked(reference.action_values, scenario)
-                and [item for item in outcome.final_values if item[0] != reg.LANES]
-                == [item for item in reference.final_values if item[0] != reg.LANES])
+                and fixed_values(outcome.final_values, scenario) == fixed_values(reference.final_values, scenario))
         if not same:
             raise ScenarioError(f"{scenario.name}: outcome at {corner} differs from {reference_corner}")
 
@@ -674,5 +745,68 @@ def value_range(scenario, values):
 
 def masked(values, scenario):
     return {index: value for index, value in values.items()
-            if scenario.actions[index].address & 0xFFC != reg.LANES
+            if scenario.actions[index].address & 0xFFC not in free_addresses(scenario)
             and scenario.actions[index].code != sc.READ_RANGE}
+
+
+# ----------------------------------------------------------------------------
+# Free beams
+# ----------------------------------------------------------------------------
+
+def report_beam(word):
+    return word >> 61
+
+
+# Addresses whose value differs between corners: LANES, and the ENERGY and
+# COUNTS that a free beam's period moves
+def free_addresses(scenario):
+    addresses = {reg.LANES}
+    if scenario.free_beams:
+        addresses.add(reg.COUNTS)
+        addresses.update(reg.energy_address(beam) for beam in scenario.free_beams)
+    return addresses
+
+
+def fixed_reports(reports, scenario):
+    return [word for word in reports if report_beam(word) not in scenario.free_beams]
+
+
+def fixed_values(values, scenario):
+    return [item for item in values if item[0] & 0xFFC not in free_addresses(scenario)]
+
+
+# The testbench takes the reports of the stored outcome and lets each free
+# beam's reports be missing as a whole, with that beam's ENERGY then as in the
+# discarded outcome. Every corner must give one such mix, and the two outcomes
+# must differ in each free beam's ENERGY so that a mixed period shows.
+def play_free(scenario, corner, outcomes, revision):
+    name = scenario.name
+    stored = Block(scenario, corner, revision, "stored").run()
+    discarded = Block(scenario, corner, revision, "discarded").run()
+    if any(action.address & 0xFFC == reg.COUNTS for action in scenario.actions) \
+            or reg.COUNTS in scenario.final_reads:
+        raise ScenarioError(f"{name}: COUNTS is read in a run with free beams")
+    for beam in scenario.free_beams:
+        address = reg.energy_address(beam)
+        if sum(search[0] == beam for search in stored.searches) > 1:
+            raise ScenarioError(f"{name}: free beam {beam} is searched more than once")
+        if address not in scenario.final_reads:
+            raise ScenarioError(f"{name}: free beam {beam} has no final ENERGY read")
+        if dict(stored.final_values)[address] == dict(discarded.final_values)[address]:
+            raise ScenarioError(f"{name}: free beam {beam} has the same ENERGY in both outcomes")
+        if any(report_beam(word) == beam for word in discarded.reports):
+            raise ScenarioError(f"{name}: free beam {beam} reports in the discarded outcome")
+    if fixed_values(stored.final_values, scenario) != fixed_values(discarded.final_values, scenario):
+        raise ScenarioError(f"{name}: the outcomes differ outside the free beams")
+    for other_corner, outcome in outcomes:
+        values = dict(outcome.final_values)
+        missing = set()
+        for beam in scenario.free_beams:
+            address = reg.energy_address(beam)
+            if values[address] == dict(discarded.final_values)[address]:
+                missing.add(beam)
+            elif values[address] != dict(stored.final_values)[address]:
+                raise ScenarioError(f"{name}: beam {beam} ENERGY at {other_corner} is in neither outcome")
+        if outcome.reports != [word for word in stored.reports if report_beam(word) not in missing]:
+            raise ScenarioError(f"{name}: reports at {other_corner} are no mix of whole periods")
+    return stored, discarded

@@ -28,6 +28,7 @@ FIGURES                 = 0x0F
 WAIT_IDLE               = 0x10
 READ_RANGE              = 0x11
 LATENCY_EXACT           = 0x12
+WRITE_BESIDE            = 0x13
 
 
 @dataclass
@@ -57,6 +58,10 @@ class Scenario:
     entries: list = field(default_factory=list)
     actions: list = field(default_factory=list)
     final_reads: list = field(default_factory=list)
+
+    # Beams whose one period starts so near a BEAM_ENABLE write that either
+    # value may govern it
+    free_beams: set = field(default_factory=set)
 
     def write_setup(self, address, data):
         self.setup.append((address, data))

@@ -23,8 +23,16 @@ result() {
 
 # Function checks in the background
 # lock, design, bench, coverage and mutants need only the sources, and run
-# beside the flow to keep CI near 20 minutes.
-make function > build/ci/function.log 2>&1 &
+# beside the flow to keep CI near 20 minutes. The release 1.2 checks on the
+# patched copy follow those of 1.1 instead of running beside them, so that
+# the function checks never take more than their 8 threads from the flow.
+rm -f build/ci/function.status build/ci/eco-function.status
+{
+    make function > build/ci/function.log 2>&1
+    echo $? > build/ci/function.status
+    make eco-function > build/ci/eco-function.log 2>&1
+    echo $? > build/ci/eco-function.status
+} &
 function_pid=$!
 
 make model-test > build/ci/model-test.log 2>&1
@@ -49,9 +57,11 @@ grep -q "^SIGNOFF PARTIAL" build/ci/early.log || status=1
 result early $status
 
 wait $function_pid
-status=$?
-grep -q "^SIGNOFF PARTIAL" build/ci/function.log || status=1
-result function $status
+for check in function eco-function; do
+    status=$(cat "build/ci/$check.status" 2>/dev/null || echo 1)
+    grep -q "^SIGNOFF PARTIAL" "build/ci/$check.log" || status=1
+    result "$check" "$status"
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

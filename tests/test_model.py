@@ -389,6 +389,179 @@ def test_exact_latency_read_is_refused(beams, extra_samples):
 
 
 # ----------------------------------------------------------------------------
+# Beam enable (revision 2)
+# ----------------------------------------------------------------------------
+
+def test_register_map_of_each_revision():
+    first = reg.RegisterFile(8)
+    first.write(reg.BEAM_ENABLE, 0x0F)
+    assert first.read(reg.ID) == 0x5052_4401 and first.read(reg.BEAM_ENABLE) == 0
+    assert first.enabled(7)
+    second = reg.RegisterFile(8, revision=2)
+    assert second.read(reg.ID) == 0x5052_4402 and second.read(reg.BEAM_ENABLE) == 0xFF
+    second.write(reg.BEAM_ENABLE + 1, 0xFFFF_FF5A)
+    assert second.read(reg.BEAM_ENABLE) == 0x5A
+    assert [second.enabled(beam) for beam in range(reg.BEAMS)] == [False, True, False, True, True, False, True, False]
+    second.reset()
+    assert second.read(reg.BEAM_ENABLE) == 0xFF
+    with pytest.raises(ValueError):
+        reg.RegisterFile(8, revision=3)
+
+
+def enable_words(seed):
+    return beam_words(seed, [(6 + seed % 50, 3, 40, 0)], 10)
+
+
+def enable_scenario(name, mask, middle=None):
+    run = sc.Scenario(name)
+    run.write_setup(reg.IDLE_GAP, 0x0800)
+    run.write_setup(reg.BEAM_ENABLE, mask)
+    run.pause(5000)
+    period = enable_words(31)
+    run.burst({1: period[:1500], 2: enable_words(32)[:1500]}, 0)
+    if middle is not None:
+        run.act(sc.WRITE, reg.BEAM_ENABLE, middle)
+    run.burst({1: period[1500:], 2: enable_words(32)[1500:]}, 0)
+    run.read_at_end(reg.energy_address(1), reg.drops_address(1), reg.energy_address(2), reg.COUNTS)
+    return run
+
+
+def final(outcome):
+    return dict(outcome.final_values)
+
+
+def test_disabled_period_is_discarded_while_others_run():
+    for _, outcome in block.play(enable_scenario("disabled", 0xFD), revision=2):
+        values = final(outcome)
+        assert values[reg.energy_address(1)] == 0 and values[reg.drops_address(1)] == 0
+        assert values[reg.energy_address(2)] > 0 and values[reg.COUNTS] & 0xFFFF == 1
+        assert [beam for beam, _, _ in outcome.searches] == [2]
+
+
+def test_revision_1_ignores_the_enable():
+    for _, outcome in block.play(enable_scenario("first", 0xFD)):
+        assert [beam for beam, _, _ in outcome.searches] == [1, 2]
+
+
+def test_enable_is_read_at_the_period_start():
+    # set during a disabled period: the rest is still discarded
+    for _, outcome in block.play(enable_scenario("set", 0xFD, 0xFF), revision=2):
+        assert final(outcome)[reg.drops_address(1)] == 0
+        assert [beam for beam, _, _ in outcome.searches] == [2]
+
+    # cleared while capturing: the period is stored and searched
+    for _, outcome in block.play(enable_scenario("cleared", 0xFF, 0xF9), revision=2):
+        assert [beam for beam, _, _ in outcome.searches] == [1, 2]
+        assert final(outcome)[reg.drops_address(1)] == 0
+
+
+def capture_left_scenario():
+    run = sc.Scenario("capture_left")
+    run.write_setup(reg.IDLE_GAP, 0x0800)
+    run.act(sc.WAIT, argument=5000)
+    run.burst({3: enable_words(41)[:500]}, 0)
+    run.act(sc.WAIT, argument=5000)
+    run.act(sc.WRITE, reg.BEAM_ENABLE, 0xF7)
+    run.act(sc.WAIT, argument=5000)
+    run.burst({3: enable_words(42)}, 0)
+    run.act(sc.WAIT, argument=2500)
+    run.act(sc.READ, reg.drops_address(3))
+    run.act(sc.READ, reg.STATUS)
+    run.act(sc.WRITE, reg.BEAM_ENABLE, 0xFF)
+    run.act(sc.WAIT, argument=5000)
+    run.burst({3: enable_words(43)}, 0)
+    run.read_at_end(reg.drops_address(3), reg.energy_address(3))
+    return run
+
+
+def test_disabled_period_leaves_capture_to_the_next_enabled_one():
+    stored = enable_words(43)
+    expected = process_period(3, stored, DEFAULT_STEPS, reg.THRESHOLD_RESET)
+    for _, outcome in block.play(capture_left_scenario(), revision=2):
+        assert outcome.action_values[5] == 0 and outcome.action_values[6] == 0
+        assert final(outcome)[reg.drops_address(3)] == 1
+        assert final(outcome)[reg.energy_address(3)] == expected.energy
+        assert [beam for beam, _, _ in outcome.searches] == [3]
+        assert outcome.reports == expected.reports
+
+
+def test_disabled_period_of_a_busy_region_is_not_counted():
+    run = sc.Scenario("busy")
+    run.burst({0: enable_words(51)}, 600)
+    run.act(sc.WRITE, reg.BEAM_ENABLE, 0xFE)
+    run.act(sc.WAIT, argument=3000)
+    run.burst({0: enable_words(52)}, 0)
+    run.read_at_end(reg.drops_address(0), reg.energy_address(0))
+    for revision, drops in ((1, 2048 << 16 | 1), (2, 0)):
+        for _, outcome in block.play(run, revision=revision):
+            assert final(outcome)[reg.drops_address(0)] == drops
+            assert len(outcome.searches) == 1
+
+
+def test_dsp_reset_restores_the_enable_and_cfg_reset_keeps_it():
+    run = sc.Scenario("resets")
+    run.write_setup(reg.BEAM_ENABLE, 0x5A)
+    run.act(sc.ACCESS_AFTER_CFG_RESET, reg.BEAM_ENABLE)
+    run.act(sc.ACCESS_AFTER_DSP_RESET, reg.BEAM_ENABLE)
+    for _, outcome in block.play(run, revision=2):
+        assert outcome.action_values == {0: 0x5A, 1: 0xFF}
+
+
+def test_enable_write_near_a_period_start_is_refused():
+    run = sc.Scenario("near_start")
+    run.act(sc.WRITE, reg.BEAM_ENABLE, 0xFB)
+    run.burst({2: enable_words(61)}, 600)
+    with pytest.raises(block.ScenarioError, match="BEAM_ENABLE write"):
+        block.play(run, revision=2)
+
+    # a write that leaves the beam's bit unchanged is not near its start
+    run.actions[0].argument = 0xF7
+    block.play(run, revision=2)
+
+
+def test_free_beam_outside_a_write_is_refused():
+    run = enable_scenario("not_free", 0xFF)
+    run.free_beams.add(1)
+    with pytest.raises(block.ScenarioError, match="free beam 1"):
+        block.play(run, revision=2)
+
+
+@pytest.fixture(scope="module")
+def race_outcomes():
+    run = gen_cases.enable_race()
+    outcomes = block.play(run, revision=2)
+    stored, discarded = block.play_free(run, block.NOMINAL, outcomes, 2)
+    return run, outcomes, stored, discarded
+
+
+def test_race_outcomes_are_whole_periods(race_outcomes):
+    run, outcomes, stored, discarded = race_outcomes
+    free = run.free_beams
+    assert free == set(range(1, 8))
+    assert {block.report_beam(word) for word in stored.reports} == set(range(8))
+    assert {block.report_beam(word) for word in discarded.reports} == {0}
+    seen = set()
+    for _, outcome in outcomes:
+        values = final(outcome)
+        reported = {block.report_beam(word) for word in outcome.reports}
+        assert all(values[reg.drops_address(beam)] == 0 for beam in range(reg.BEAMS))
+        for beam in free:
+            assert (beam in reported) == (values[reg.energy_address(beam)] != 0)
+        seen.add(frozenset(reported & free))
+
+    # Each free beam is stored at some corner and discarded at another.
+    assert all(any(beam in group for group in seen) and any(beam not in group for group in seen)
+               for beam in free)
+
+
+def test_race_free_file(race_outcomes):
+    run, _, _, discarded = race_outcomes
+    _, _, free = gen_cases.vectors(run, 2)
+    assert free == [(beam, reg.energy_address(beam), 0) for beam in range(1, 8)]
+    assert all(final(discarded)[reg.energy_address(beam)] == 0 for beam in range(1, 8))
+
+
+# ----------------------------------------------------------------------------
 # Vectors
 # ----------------------------------------------------------------------------
 
@@ -400,3 +573,37 @@ def test_vectors_are_current(tmp_path):
         for path in sorted((tmp_path / name).iterdir()):
             committed = ROOT_FOLDER / "tests" / "cases" / name / path.name
             assert committed.read_text() == path.read_text(), f"{committed} is out of date"
+
+
+def test_revision_2_vectors_are_current(tmp_path):
+    committed_root = ROOT_FOLDER / "tests" / "cases" / gen_cases.ECO_FOLDER
+    names = gen_cases.runs_of(2)
+    assert sorted(folder.name for folder in committed_root.iterdir()) == sorted(names)
+    for name, build in names.items():
+        run = build()
+        _, chosen, free = gen_cases.vectors(run, 2)
+        gen_cases.write_run(run, chosen, tmp_path / name, free)
+        written = sorted(path.name for path in (tmp_path / name).iterdir())
+        assert written == sorted(path.name for path in (committed_root / name).iterdir())
+        for file_name in written:
+            committed = committed_root / name / file_name
+            assert committed.read_text() == (tmp_path / name / file_name).read_text(), f"{committed} is out of date"
+
+
+# The 1.1 runs at revision 2 differ only in their reads of ID and 0x018.
+def test_revision_2_changes_only_id_and_enable_reads():
+    cases = ROOT_FOLDER / "tests" / "cases"
+    changed = set()
+    for name in gen_cases.RUNS:
+        for file_name in ("setup.hex", "stimulus.hex", "actions.hex", "reports.hex", "registers.hex"):
+            first = (cases / name / file_name).read_text().splitlines()
+            second = (cases / gen_cases.ECO_FOLDER / name / file_name).read_text().splitlines()
+            assert len(first) == len(second)
+            for old, new in zip(first, second):
+                if old != new:
+                    assert file_name in ("actions.hex", "registers.hex")
+                    address = int(old[-11:-8], 16)
+                    assert address in (reg.ID, reg.BEAM_ENABLE) and old[:-8] == new[:-8]
+                    changed.add((name, address, int(new[-8:], 16)))
+    assert (("registers", reg.BEAM_ENABLE, 0xFF)) in changed
+    assert {value for _, address, value in changed if address == reg.ID} == {0x5052_4402}
