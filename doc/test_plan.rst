@@ -25,11 +25,16 @@ In every run ``ft_in`` takes a new pseudo-random value in every cycle and
 resets of either domain. ``clk_dsp`` runs at 8.695 ns and ``cfg_clk`` at
 40 ns, with no fixed phase between them.
 
+Release 1.2 runs a patched copy of this testbench on the patched RTL, as
+section 6 describes. The testbench above and its vectors are kept for release
+1.1.
+
 2 Vector files
 ==============
 
 The testbench plays a scenario that the vectors describe, so that every run
-uses the same driver and checkers. Each case folder holds the files below.
+uses the same driver and checkers. Each case folder holds the files below,
+``free.hex`` only at revision 2 (section 6.1).
 The first entry of every file is the number of entries that follow. All values
 are hexadecimal, one entry a line, as ``$readmemh`` reads them, and a file may
 begin with ``//`` comment lines.
@@ -50,6 +55,8 @@ begin with ``//`` comment lines.
    ``reports.hex``     64 bits    one expected report, in the order in which they leave
    ``registers.hex``   64 bits    one register read at the end of the run: [43:32] address,
                                   [31:0] expected data
+   ``free.hex``        64 bits    one free beam (section 6.2): [50:48] beam, [43:32] address and
+                                  [31:0] data of the final read that gives its discarded period
    ==================  =========  ================================================================
 
 Stimulus entries are numbered from 0, the count not included. The idle cycles
@@ -108,6 +115,11 @@ next table. A register access is a whole four-phase handshake.
    0x12    exact LATENCY read          start edges; reads LATENCY, which must equal the clk_dsp edges
                                        from the last sample transferred to the last report
                                        transferred, less the argument
+   0x13    write beside the stimulus   address and data, in the testbench of release 1.2 only. The
+                                       request is raised at the next falling cfg_clk edge, and the
+                                       stimulus goes on while the write crosses. A later action
+                                       from 0x06 on, or a register access, waits until the write
+                                       has completed
    ======  ==========================  ==============================================================
 
 A run ends when every stimulus entry and action is done. The testbench then
@@ -274,3 +286,251 @@ logic caught. The unit testbench catches it too.
 
 The reset value of the interval count reaches no output, because the first
 search after a reset reloads it before INTERVAL is first loaded.
+
+6 Release 1.2
+=============
+
+Release 1.2 adds BEAM_ENABLE as an ECO on the database of release 1.1
+(specification, section 11.1). The testbench change is a patch in ``eco/``
+(``eco/tb.patch``), which ``make eco-src`` applies with the RTL patch to a copy
+in ``build/eco/src``. The patched testbench,
+``build/eco/src/tb/vence_prd_tb.sv``, drives the patched RTL as section 1
+describes. Without ``+cases`` it reads the case folders of revision 2 in
+``tests/cases/eco``, where the testbench of release 1.1 reads those of
+revision 1 in ``tests/cases``. The bench list of the patched copy
+(``eco/design.json``) holds the eight runs of section 3 and the four runs of
+section 6.3, twelve in all.
+
+6.1 Vectors of revision 2
+-------------------------
+
+The model takes a revision. Revision 1 is release 1.1, and revision 2 adds
+BEAM_ENABLE with ID 0x5052_4402. ``make vectors`` (``model/gen_cases.py``)
+writes every run at both revisions, into ``tests/cases/NAME`` at revision 1 and
+into ``tests/cases/eco/NAME`` at revision 2, and ``--revision`` limits it to
+one of them.
+
+At revision 2 the eight runs of section 3 keep their scenarios. Their vectors
+differ from those of revision 1 only in the reads of ID, which expect
+0x5052_4402, and in the one read of 0x018 in ``registers``, which expects 0xFF.
+The write of 0xFF to 0x018 in that run, ignored by release 1.1, now writes
+BEAM_ENABLE with its reset value. ``make model-test`` fails if any other entry
+differs, or if a committed vector file of either revision differs from the
+model's.
+
+Every case folder of revision 2 holds a ``free.hex``, which lists no beam
+outside ``enable_race``. The patched testbench fails a run whose folder has no
+``free.hex``, so it does not play the folders of revision 1.
+
+Action 0x13 writes a register while the samples go on, so that the write can
+meet a period start. The model uses it for BEAM_ENABLE only. At every latency
+set it refuses an action other than 0x01, 0x02, 0x03 and 0x05 that starts less
+than 2,000 cycles after such a write has completed.
+
+6.2 Free beams
+--------------
+
+A period that starts while a write of its BEAM_ENABLE bit crosses may follow
+the old or the new value (specification, section 5.1), so its outcome is not
+fixed by the vectors. Its beam is called free. ``reports.hex`` and
+``registers.hex`` give the outcome in which every free period is stored, and
+``free.hex`` gives, for each free beam, the address of its ENERGY and the value
+read there when its period is discarded.
+
+The model accepts a free beam only under the conditions below, and refuses the
+scenario otherwise:
+
+* The beam has one period start inside writes that change its bit. Every other
+  period start of a beam whose bit a write changes lies at least 2,000 cycles
+  from that write.
+* The beam is searched at most once, and its discarded period sends no report.
+* Its ENERGY is read at the end and differs between the two outcomes, so that a
+  period stored in part shows.
+* The two outcomes agree on every other report and read, and COUNTS is not
+  read.
+* At every latency set the outcome is a mix of whole periods, each free beam
+  stored or discarded.
+
+The testbench decides each free beam by the first report or read that tells
+the two outcomes apart, and every later one must agree with it:
+
+* A report that matches the beam's next expected report marks the period as
+  stored, and the rest of its reports must follow in order.
+* A different report where the free beam's first report is expected marks the
+  period as discarded. The beam's expected reports are passed over, and the
+  report is compared with the next one expected.
+* With free beams the run drains to idle instead of waiting for a count of
+  reports. An expected report that never left must belong to a free beam that
+  has sent none.
+* The final ENERGY read must give the value of ``registers.hex`` for a stored
+  period and that of ``free.hex`` for a discarded one. For a beam not yet
+  decided either value is accepted, and the read decides the beam.
+
+A mixed outcome therefore fails the run. A beam that sends part of its
+reports, an ENERGY that disagrees with the reports, and an ENERGY of neither
+outcome each end in ``BENCH FAIL``. The run prints the outcome of each free
+beam (``period of free beam 1 discarded``).
+
+6.3 Runs
+--------
+
+The four runs of release 1.2 write BEAM_ENABLE. They are listed in the next
+table with the finding of the design review (section 3) that each one answers.
+
+.. table:: Runs of release 1.2
+
+   ===================  ====================================================================  ===============
+   Run                  Scenario                                                              Covers
+   ===================  ====================================================================  ===============
+   ``beam_enable``      BEAM_ENABLE read at reset, written with 0xFFFF_FF5A and read as       E1, enable read
+                        0x5A, then three beams stored. Beam 1 cleared for a period of beams   at the period
+                        0 to 2, in which beam 1 is set and beam 2 cleared after 1,000         start, disabled
+                        samples without changing either period. Beam 0 cleared during its     period of a
+                        own search, and a period of beams 0 and 2 discarded while their       busy region
+                        regions are busy, with ENERGY and DROPS read unchanged. Then beams
+                        0 and 1 stored again
+   ``enable_capture``   Beam 3 left in CAPTURE after 500 samples beside a whole period of     E2
+                        beam 5, then beam 3 cleared and its next period discarded, with its
+                        bit set again after 1,500 samples of that period and DROPS[3],
+                        ENERGY[3] and STATUS read after it. The next enabled period of beam
+                        3 drops the partial one once (DROPS[3] 0x0000_0001) and is stored
+                        and reported
+   ``enable_race``      BEAM_ENABLE 0x01 from setup, then a write of 0x1F by action 0x13      E3
+                        while beam 0 and then beams 1 to 4 start their periods two cycles
+                        apart. After BEAM_ENABLE 0xFF, a second write of 0x1F beside the
+                        period starts of beams 0 and 5 to 7. Beams 1 to 7 are free. Then an
+                        enabled period of 64 samples on beams 1 to 7, which would count a
+                        period stored in part as dropped, and ENERGY and DROPS of all eight
+                        beams read
+   ``enable_reset``     BEAM_ENABLE 0x5A from setup. ``rst_cfg_n`` in mid-burst of beams 0    E1, resets with
+                        to 3, with BEAM_ENABLE read as 0x5A in the first cfg_clk cycle after  a mask written
+                        it and beams 0 and 2 discarded. ``rst_dsp_n`` after 500 samples of
+                        beams 0 to 3, then BEAM_ENABLE read as 0xFF and 1,548 samples
+                        dropped on each beam, whether enabled before the reset or not.
+                        BEAM_ENABLE written across clk_dsp resets by actions 0x0D, 0x0B and
+                        0x0A, then beam 0 stored and beam 2 discarded by the value 0xFB
+                        written across the reset
+   ===================  ====================================================================  ===============
+
+The eight runs of section 3 at revision 2 answer the other half of E1, the
+reads of ID and 0x018. ``enable_reset`` also covers the two rows of resets
+with BEAM_ENABLE written in the interface specification (section 4).
+
+In ``enable_race`` the fixed beam 0 is enabled by both values of each write,
+and a free beam starts its period every two cycles after it. The first write
+enables beams 1 to 4 and the second disables beams 5 to 7. ``enable_race``
+does not read COUNTS, which depends on the free beams.
+
+6.4 Function results
+--------------------
+
+The function checks of the patched copy are run by ``make eco-function``. It
+runs the lock, design, bench, coverage and mutants checks of the ECO sign-off
+configuration on ``build/eco/src`` and writes its output to
+``build/signoff/eco_function``. CI runs it after the function checks of release
+1.1. Every figure in the next table comes from one such run.
+
+.. table:: Function results of the patched copy (``make eco-function``)
+
+   ==============================  ================================================================
+   Check                           Result
+   ==============================  ================================================================
+   Bench                           12 of 12 runs pass, 24.2 s of simulation
+   Workload figures                32,768 search cycles, 4 lanes, report latency 42,131 cycles,
+                                   as in release 1.1
+   Line coverage                   99.77% (872 of 874)
+   Branch coverage                 99.24% (390 of 393)
+   Mutants, whole design           30 of 30 caught
+   Mutants, control logic          18 of 20 caught, with survivors 96 and 102
+   ==============================  ================================================================
+
+The lines and branches not covered lie in logic of release 1.1. They are the
+default branch of a case in ``prd_sequencer.sv`` (lines 132 and 133), the
+scan-mode branch of ``prd_reset_sync.sv`` and the saturation branch of the
+interval count (line 170). No line or branch that the ECO adds is among them.
+
+In this run both writes of ``enable_race`` split their free beams. Beams 1, 6
+and 7 were discarded and beams 2, 3, 4 and 5 stored. At each write the free
+beam that started first took the old value and the others the new one.
+
+6.5 Surviving mutants
+---------------------
+
+Two mutants of the control draw survive on the patched copy, as the next table
+gives. Both lie in the search statistics of ``prd_sequencer.sv``, which release
+1.2 does not change.
+
+.. table:: Surviving mutants of release 1.2
+
+   ======  ==========  ===================================================  =========================
+   Number  Line        Change                                               Effect
+   ======  ==========  ===================================================  =========================
+   96      159         ``since_start`` never reset                          none at an output
+   102     170         ``since_start != '1`` stuck at 1                     interval count wraps
+                                                                            instead of saturating
+   ======  ==========  ===================================================  =========================
+
+Mutant 102 survives as in release 1.1 (section 5). It shows only after 2^24
+cycles without a search start, and the unit testbench of section 4 catches it,
+which sign-off does not count. The sequencer is not patched, so that result
+holds for release 1.2.
+
+Mutant 96 removes the reset of the interval count. Its reset value reaches no
+output, as section 5 gives, so no run at the ports can catch it. In the
+function checks of release 1.1 sign-off's proof showed that it changes no
+output, and the mutant was replaced by another. In the run of section 6.4 the
+proof was still undecided when its time ran out, so the mutant counts as a
+survivor.
+
+6.6 Evidence for the new logic
+------------------------------
+
+The sign-off draw of the patched copy places no mutant in the logic that the
+ECO adds, which is the BEAM_ENABLE register with its decode and read-back and
+the discard flags of the ingress. Four variants of the patched RTL were
+therefore run outside sign-off on the four runs of section 6.3. Each fails at
+least one run, as the next table gives.
+
+.. table:: Variants of the patched RTL
+
+   ==============================  ============================================================
+   Variant                         Runs that fail
+   ==============================  ============================================================
+   BEAM_ENABLE tied to 0xFF at     ``beam_enable``, ``enable_capture`` and ``enable_reset``
+   the ingress                     (a report differs). ``enable_race`` passes with all seven
+                                   free beams stored
+   Discard taken from the bit at   ``beam_enable`` (DROPS[1] reads 0x0418_0000, expected 0)
+   every sample, not kept from     and ``enable_race`` (DROPS[1] reads 0x07FF_0000, expected 0)
+   the period start
+   Disabled period clears the      ``enable_capture`` (no progress for 400,000 cycles, 2 of 3
+   capture flag (the failing       reports received)
+   case of E2)
+   Discard flags not cleared by    ``enable_reset`` (DROPS[0] reads 0 after the clk_dsp reset,
+   ``rst_dsp_n``                   expected 0x060C_0000)
+   ==============================  ============================================================
+
+A draw of the mutants check with ``--seed 2`` on the patched copy placed one
+mutant in the new logic, the beam select of the discard (bit 2 of
+``sample_beam`` inverted where it selects a bit of BEAM_ENABLE), and
+``enable_capture`` caught it. That draw caught 29 of 30 mutants and 17 of 20 in
+control logic. Its four survivors (numbers 18, 104, 106 and 108 of that draw)
+lie in logic of release 1.1, and no run of this plan catches them yet. Neither
+the variants nor the second draw are part of ``make eco-function``, and CI does
+not repeat them.
+
+6.7 Known weaknesses
+--------------------
+
+The runs of release 1.2 leave the weaknesses below:
+
+* The race check is per beam. Each free period must be whole, but the
+  testbench does not check that all free beams whose periods start before the
+  write took the same value.
+* COUNTS is not read in ``enable_race``, so a wrong count of searches or
+  reports in that run is not seen.
+* The model's timing never splits a race. At every latency set all free
+  beams of one write take the same value, so a split outcome is shown by the
+  RTL run only.
+* The sign-off draw places no mutant in the new logic. The evidence for
+  the new code comes from the four variants and the one draw of section 6.6,
+  which sign-off does not count.
