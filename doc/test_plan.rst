@@ -389,12 +389,13 @@ table with the finding of the design review (section 3) that each one answers.
                         own search, and a period of beams 0 and 2 discarded while their       busy region
                         regions are busy, with ENERGY and DROPS read unchanged. Then beams
                         0 and 1 stored again
-   ``enable_capture``   Beam 3 left in CAPTURE after 500 samples beside a whole period of     E2
-                        beam 5, then beam 3 cleared and its next period discarded, with its
-                        bit set again after 1,500 samples of that period and DROPS[3],
+   ``enable_capture``   Beam 3 left in CAPTURE after 500 samples beside a whole period of     E2, samples
+                        beam 5, then beam 3 cleared and its next period discarded, with its   dropped past
+                        bit set again after 1,500 samples of that period and DROPS[3],        bit 15
                         ENERGY[3] and STATUS read after it. The next enabled period of beam
-                        3 drops the partial one once (DROPS[3] 0x0000_0001) and is stored
-                        and reported
+                        3 drops the partial one once and is stored and reported. It runs on
+                        for 33,024 samples past 2,048, which are dropped and counted, so
+                        that DROPS[3] reads 0x8100_0001
    ``enable_race``      BEAM_ENABLE 0x01 from setup, then a write of 0x1F by action 0x13      E3
                         while beam 0 and then beams 1 to 4 start their periods two cycles
                         apart. After BEAM_ENABLE 0xFF, a second write of 0x1F beside the
@@ -435,7 +436,7 @@ configuration on ``build/eco/src`` and writes its output to
    ==============================  ================================================================
    Check                           Result
    ==============================  ================================================================
-   Bench                           12 of 12 runs pass, 24.2 s of simulation
+   Bench                           12 of 12 runs pass, 19.2 s of simulation
    Workload figures                32,768 search cycles, 4 lanes, report latency 42,131 cycles,
                                    as in release 1.1
    Line coverage                   99.77% (872 of 874)
@@ -509,14 +510,83 @@ least one run, as the next table gives.
    ``rst_dsp_n``                   expected 0x060C_0000)
    ==============================  ============================================================
 
-A draw of the mutants check with ``--seed 2`` on the patched copy placed one
+A draw of the mutants check with ``--seed 2`` on the patched copy places one
 mutant in the new logic, the beam select of the discard (bit 2 of
 ``sample_beam`` inverted where it selects a bit of BEAM_ENABLE), and
-``enable_capture`` caught it. That draw caught 29 of 30 mutants and 17 of 20 in
-control logic. Its four survivors (numbers 18, 104, 106 and 108 of that draw)
-lie in logic of release 1.1, and no run of this plan catches them yet. Neither
-the variants nor the second draw are part of ``make eco-function``, and CI does
-not repeat them.
+``enable_capture`` catches it. The first run of that draw caught 29 of 30
+mutants and 17 of 20 in control logic, and its four survivors lay in logic of
+release 1.1. They are given in the next table with their outcome in a second
+run of the same draw (``signoff run signoff/vence_prd_eco.toml --only mutants
+--seed 2``) with the testbench and vectors of this plan. That run caught 30 of
+30 mutants and 18 of 20 in control logic.
+
+.. table:: Survivors of the draw with seed 2
+
+   ======  =====================  ============================================  ==========================
+   Number  Place                  Change                                        Outcome
+   ======  =====================  ============================================  ==========================
+   18      ``prd_sync.sv``,       first stage of the acknowledge synchronizer   caught by ``reset_dsp``
+           line 18                of the register port never reset
+   104     ``prd_ingress.sv``,    bit 15 of the samples dropped count of beam   caught by
+           line 190               3 never written                               ``enable_capture``
+   106     ``prd_sequencer.sv``,  ``cand_beam == 6`` stuck at 1 where region    equivalent, survives
+           line 123               6 leaves SEARCH
+   108     ``prd_control.sv``,    load condition of ``read_entry`` inverted     equivalent at the
+           line 148                                                             specified clocks, survives
+   ======  =====================  ============================================  ==========================
+
+Mutant 18 lets the first stage of the acknowledge synchronizer go on sampling
+while the cfg_clk copy of ``rst_dsp_n`` holds the synchronizer clear. A request
+that is pending when ``rst_dsp_n`` ends is acknowledged on the clk_dsp side
+about five clk_dsp cycles after the release, before the second cfg_clk edge
+releases the copy, so the mutant passes the acknowledge on one cfg_clk edge
+early. At the ports ``reg_ack`` then rises at the seventh cfg_clk edge after
+``rst_dsp_n`` rises instead of the eighth. The patched testbench fails a run in
+which ``reg_ack`` rises before the eighth such edge. The bound follows from the
+register crossing of the specification (section 3.2). The copy of the reset
+holds the acknowledge synchronizer clear until the second edge, the
+acknowledge is seen at the fourth, and the request falls at the fifth. The
+clk_dsp side answers the fall within one cfg_clk cycle, and the fall of the
+acknowledge is seen at the seventh. A bound of nine edges fails ``reset_dsp``
+and ``enable_reset`` at the eighth edge, in the first access after a clk_dsp
+reset (action 0x0D), so the patched RTL meets the bound exactly. The mutant
+fails both runs at the seventh edge.
+
+Mutant 104 never writes bit 15 of the samples dropped count of beam 3. Yosys
+places element 0 of the unpacked count array in the top bits of its 128-bit
+word, so bit 79 belongs to beam 3. The mutant shows only when one beam drops
+more than 32,767 samples. The last period of beam 3 in ``enable_capture``
+therefore runs on for 33,024 samples past 2,048, which arrive while the stored
+part is searched. DROPS[3] reads 0x8100_0001, and 0x0100_0001 with the mutant.
+The run keeps its length (134,768 clk_dsp cycles, against 134,773 before).
+
+Mutant 106 moves region 6 from SEARCH to REFINE when the candidate list of any
+beam is taken, not only that of beam 6. This happens when the search of beam 6
+runs while the list of an earlier beam waits for the refinement. SEARCH and
+REFINE give the same outputs, because both are busy in STATUS and to the
+ingress and neither is free, and region 6 leaves REFINE only on the release of
+beam 6. The refinement releases beam 6 at least one cycle after it has taken
+the list of beam 6, and by then region 6 is in REFINE without the mutant too.
+No input sequence therefore makes the mutant visible. Sign-off's proof did not
+settle it within its time, so it counts as a survivor.
+
+Mutant 108 loads ``read_entry`` in every cycle except the first of a ROOT
+read, where the design loads it in that cycle only. ``read_entry`` reaches an
+output only through a ROOT read, whose data is taken in a later cycle of the
+access with ``root_read`` low. The correlator reads the table only with
+``root_read`` high, which selects its own index. The address hold register is
+loaded at the cfg_clk edge that raises the crossing request, and the access
+begins two clk_dsp edges later, so the address is already stable in the cycle
+before the access and does not change until the acknowledge. The mutant then
+holds the same entry as the design whenever the read data is taken. The
+address could change during an access only if a new request were loaded
+within the two clk_dsp cycles (17.4 ns) in which the fall of an abandoned
+request ends its access. After a cfg_clk reset the next request is loaded at
+the earliest 80 ns after the reset was asserted, so this cannot occur at the
+clocks of the specification.
+
+Neither the variants nor the draw with seed 2 are part of ``make
+eco-function``, and CI does not repeat them.
 
 6.7 Known weaknesses
 --------------------
@@ -532,5 +602,15 @@ The runs of release 1.2 leave the weaknesses below:
   beams of one write take the same value, so a split outcome is shown by the
   RTL run only.
 * The sign-off draw places no mutant in the new logic. The evidence for
-  the new code comes from the four variants and the one draw of section 6.6,
-  which sign-off does not count.
+  the new code comes from the four variants and the draw with seed 2 of
+  section 6.6, which sign-off does not count.
+* Mutants 106 and 108 of the draw with seed 2 remain survivors. Neither changes
+  an output at the clocks of the specification (section 6.6), so no run can
+  catch them, and that draw still counts them against its bar.
+* The bound on ``reg_ack`` after a clk_dsp reset holds only at the clocks of
+  the specification, where the clk_dsp side answers the fall of a request
+  within one cfg_clk cycle. It is a lower bound, so an acknowledge that comes
+  late is not seen.
+* Only beam 3 drops more than 32,767 samples, in ``enable_capture``. No run
+  reaches the saturation of a DROPS count at 0xFFFF, which the model tests
+  check for the samples dropped count only.

@@ -8,7 +8,21 @@
  
      // Longest wait on the block without a sample, report or register access.
      // Eight searches without a candidate at four lanes take 262,144 cycles.
-@@ -110,12 +111,14 @@
+@@ -24,6 +25,13 @@
+     localparam int SETTLE_CYCLES  = 128;
+     localparam int RESET_PULSE    = 20;
+ 
++    // Earliest cfg_clk edge after rst_dsp_n rises at which reg_ack may rise.
++    // The cfg_clk copy of the reset holds the acknowledge synchronizer clear
++    // until the second edge. The acknowledge is then seen at the fourth, the
++    // request falls at the fifth, its fall reaches clk_dsp within a cfg_clk
++    // cycle, and the fall of the acknowledge is seen at the seventh.
++    localparam int ACK_AFTER_DSP_RESET = 8;
++
+     localparam logic [11:0] ADDR_STATUS   = 12'h008;
+     localparam logic [11:0] ADDR_LANES    = 12'h014;
+     localparam logic [11:0] ADDR_INTERVAL = 12'h070;
+@@ -110,12 +118,14 @@
      logic [79:0] action_table   [0:MAX_ACTIONS];
      logic [63:0] report_table   [0:MAX_REPORTS];
      logic [63:0] register_table [0:MAX_REGISTERS];
@@ -23,7 +37,7 @@
  
      int          reports_received = 0;
      int          samples_sent     = 0;
-@@ -135,6 +138,21 @@
+@@ -135,6 +145,21 @@
      bit          ack_after_reset  = 1'b1;
      bit          ack_held_low     = 1'b0;
  
@@ -45,7 +59,7 @@
      task automatic fail(input string reason);
          if (!failed) begin
              failed = 1'b1;
-@@ -287,13 +305,39 @@
+@@ -287,13 +312,39 @@
          endcase
      end
  
@@ -90,7 +104,33 @@
              reports_received <= reports_received + 1;
          end
  
-@@ -398,6 +442,7 @@
+@@ -332,7 +383,15 @@
+     logic req_previous    = 1'b0;
+     bit   cfg_reset_acted = 1'b0;
+ 
++    // cfg_clk edges since rst_dsp_n rose, before the current one
++    int   dsp_release_edges = 0;
++
+     always @(posedge cfg_clk) begin
++        if (!rst_dsp_n)
++            dsp_release_edges <= 0;
++        else if (dsp_release_edges < ACK_AFTER_DSP_RESET)
++            dsp_release_edges <= dsp_release_edges + 1;
++
+         if (!powered) begin
+             cfg_reset_acted <= 1'b0;
+         end else if (!rst_cfg_n) begin
+@@ -344,6 +403,9 @@
+                 fail("reg_ack high after a cfg_clk reset, with no new request");
+             if (ack_held_low && reg_ack)
+                 fail("reg_ack rose while rst_dsp_n was low");
++            if (!ack_previous && reg_ack && dsp_release_edges < ACK_AFTER_DSP_RESET)
++                fail($sformatf("reg_ack rose at cfg_clk edge %0d after rst_dsp_n rose, before edge %0d",
++                               dsp_release_edges, ACK_AFTER_DSP_RESET));
+             if (!ack_previous && reg_ack && !req_previous)
+                 fail("reg_ack rose while reg_req was low");
+             if (ack_previous && !reg_ack && req_previous)
+@@ -398,6 +460,7 @@
  
      task automatic register_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                                     output logic [31:0] rdata, input bit raise_now = 1'b0);
@@ -98,7 +138,7 @@
          if (!raise_now)
              @(negedge cfg_clk);
          raise_request(write, addr, wdata);
-@@ -510,6 +555,53 @@
+@@ -510,6 +573,53 @@
          bench_progress++;
      endtask
  
@@ -152,7 +192,7 @@
      // Write with rst_dsp_n pulsed between the second and third cfg_clk edges
      // of the request. The clk_dsp side may already have written and raised
      // its acknowledge, which has then reached only the first synchronizer
-@@ -580,6 +672,22 @@
+@@ -580,6 +690,22 @@
          register_check(addr, expected, 1'b1);
      endtask
  
@@ -175,7 +215,7 @@
      task automatic run_action(input int number);
          logic [7:0]  code;
          logic [11:0] addr;
-@@ -591,6 +699,13 @@
+@@ -591,6 +717,13 @@
          phase = $sformatf("action %0d (code %h, address %h, argument %h)",
                            number - 1, code, addr, argument);
  
@@ -189,7 +229,7 @@
          case (code)
              8'h01: ready_mode = 0;
              8'h02: ready_mode = 1;
-@@ -618,6 +733,7 @@
+@@ -618,6 +751,7 @@
              8'h10: wait_for_idle();
              8'h11: register_range(addr, argument);
              8'h12: check_latency(argument);
@@ -197,7 +237,7 @@
              default: fail($sformatf("unknown action code %h", code));
          endcase
  
-@@ -736,7 +852,7 @@
+@@ -736,7 +870,7 @@
      endtask
  
      task automatic load_vectors();
@@ -206,7 +246,7 @@
          string path;
  
          path = {case_dir, "/setup.hex"};
-@@ -773,6 +889,32 @@
+@@ -773,6 +907,32 @@
              $readmemh(path, register_table);
          register_count = int'(register_table[0]);
          check_file("registers.hex", register_count, lines[4], MAX_REGISTERS);
@@ -239,7 +279,7 @@
      endtask
  
      // ------------------------------------------------------------------------
-@@ -785,7 +927,7 @@
+@@ -785,7 +945,7 @@
          if (!$value$plusargs("test=%s", test_name))
              test_name = "workload";
          if (!$value$plusargs("cases=%s", cases))
@@ -248,7 +288,7 @@
          void'($value$plusargs("max_cycles=%d", max_cycles));
          case_dir = {cases, "/", test_name};
  
-@@ -803,8 +945,8 @@
+@@ -803,8 +963,8 @@
          rst_cfg_n = 1'b0;
  
          load_vectors();
@@ -259,7 +299,7 @@
  
          repeat (4)
              @(negedge cfg_clk);
-@@ -823,14 +965,28 @@
+@@ -823,14 +983,28 @@
          play_stimulus();
  
          // Drain

@@ -439,6 +439,18 @@ def beam_enable():
     return run
 
 
+# Samples past 2,048 in the last period of enable_capture. Above 32,767 they
+# set bit 15 of the samples dropped count.
+LONG_TAIL = 0x8100
+
+
+def long_tail(seed):
+    generator = np.random.default_rng(seed)
+    tail = np.concatenate([preamble.words(preamble.noise(generator, 20))
+                           for _ in range(-(-LONG_TAIL // preamble.PERIOD))])
+    return tail[:LONG_TAIL]
+
+
 def enable_capture():
     generator = np.random.default_rng(1102)
     run = sc.Scenario("enable_capture")
@@ -467,9 +479,11 @@ def enable_capture():
     run.act(sc.READ, reg.energy_address(3))
     run.act(sc.READ, reg.STATUS)
 
-    # the next enabled period drops the partial one once and is stored
+    # the next enabled period drops the partial one once and is stored, and
+    # its samples past 2,048 are dropped and counted
     run.act(sc.WAIT, argument=PERIOD_WAIT)
-    run.burst({3: mixture(generator, [(62, 30, 45, -380)], 10)}, 0)
+    last = mixture(generator, [(62, 30, 45, -380)], 10)
+    run.burst({3: np.concatenate([last, long_tail(1105)])}, 0)
     run.act(sc.WAIT_IDLE, at_end=True)
     read_enable_registers(run, (3, 5))
     return run

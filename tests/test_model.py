@@ -207,6 +207,16 @@ def test_capture_and_drop_counting():
                                     (reg.drops_address(1), 1), (reg.COUNTS, 2 << 16 | 2)]
 
 
+def test_samples_dropped_past_bit_15_and_saturated():
+    words = beam_words(7, [(6, 3, 40, 0)], 10)
+    for extra, count in ((0x8100, 0x8100), (0x10010, 0xFFFF)):
+        run = sc.Scenario("long")
+        run.burst({4: np.resize(words, preamble.PERIOD + extra)}, 600)
+        run.read_at_end(reg.drops_address(4))
+        outcome = block.play(run)[0][1]
+        assert outcome.final_values == [(reg.drops_address(4), count << 16)]
+
+
 def test_period_near_release_is_refused():
     run = sc.Scenario("near")
     words = beam_words(6, [(6, 3, 40, 0)], 10)
