@@ -145,3 +145,5 @@ eco-signoff: eco eco-ref eco-src eco-handoff
 	signoff run signoff/vence_prd_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
+
+include eco/views.mk
