@@ -140,34 +140,34 @@ the design.
      - serious
      - The specification names the two reads that differ, and those vectors are regenerated from the model for revision 2. The ECO's testbench patch carries the model's new cases and runs that write BEAM_ENABLE.
      - Bench, coverage and mutants checks of the ECO sign-off configuration on the patched RTL, and the bench check of the 1.1 configuration on the 1.1 RTL.
-     - Open, not yet run.
+     - Passed: the 1.1 bench on the 1.1 RTL in close-3; the ECO sign-off of run eco-1 (bench 12 of 12, lines 99.8%, branches 99.2%, mutants 30 of 30 and 18 of 20).
    * - E2
      - Beam 3 captures 500 samples and its bit is cleared. If the disabled period dropped the partial period and cleared the capture flag, the region would stay in CAPTURE without being free, and every later period of beam 3 would be dropped as busy until a reset, with STATUS[3] reading 0.
      - serious
      - A disabled period leaves a partial period in CAPTURE untouched, and the next enabled period drops it once and is stored from sample 0. The enable never frees a region.
      - Bench run ``enable_capture``.
-     - Open, not yet run.
+     - Passed in bench run ``enable_capture`` (ECO sign-off of run eco-1).
    * - E3
      - The write reaches clk_dsp through the cfg_clk synchronizer, so its cycle moves by one between RTL, gate simulation and silicon, and the ingress decides in the cycle after the register loads. A rule that the period-start sample sees the old value can neither hold nor be tested at the ports.
      - serious
      - As for THRESHOLD, the order near a period start is free, and the whole period follows either the old or the new value.
      - Bench run ``enable_race``, which accepts either outcome for the whole period and rejects a mixed one.
-     - Open, not yet run.
+     - Passed in bench run ``enable_race`` (ECO sign-off of run eco-1), where beams of one write split between the two outcomes; a mixed outcome was seen to fail.
    * - E4
      - Copying the fan-in cones of every register that reads the store, push, restart or drop decisions changes about 1,400 flops and 2,000 ingress cells with their 1.1 sizing and hold repair, for a function of about 16 flops and a few dozen gates.
      - serious
      - The netlist change is a scripted patch of the new flops and of the gates on the decision nets, and every unchanged register and cone is reused. The resynthesized patched RTL is only the reference for equiv and rtl.
      - The ECO's goals on cells added, removed and resized, and equiv and rtl on the ECO netlist.
-     - Open, not yet run.
+     - Passed in run eco-1: 87 cells added, none removed or resized, equiv and rtl pass.
    * - E5
      - Running the 1.1 ECO rounds again repairs every net with 25% slew and capacitance margins, upsizes drivers within 5% of a limit, resizes and moves cells far from the change and reads a 1.1 extraction that no longer matches. In run close-1 a second repair round broke four SRAM inputs (up to 0.64 ns against 0.595 ns).
      - serious
      - The routed ECO database is extracted first, and one repair round works on new and touched nets only, with every 1.1 instance locked and not resized.
      - The ``[frozen]`` placement comparison and the ECO's goals on cells resized and moved.
-     - Open, not yet run.
+     - Passed in run eco-1: placement frozen, 0 cells moved and 0 resized, one repair round added one hold buffer.
    * - E6
      - Enable wires from control to an ingress in the west edge strip would cross the west SRAM column (about 825 um or more), and an added leaf buffer would fail the ``[frozen]`` clock-tree comparison.
      - minor
      - In the 1.1 layout the ingress stands beside the control unit (ingress cells at about x 955 to 1,440 um and y 450 to 1,160 um, control at x 890 to 1,630 um and y 15 to 800 um), so the enable wires do not cross the west SRAM column. The BEAM_ENABLE flops are placed beside the register port, where their write data and read-back meet, so only the eight enable wires run to the ingress, and the repair round buffers them where slew or capacitance needs it. No leaf buffer is added, and the 16 new sinks are listed under the ``[frozen]`` clock-tree exceptions.
      - The ``[frozen]`` clock-tree comparison of the ECO sign-off configuration.
-     - Open, not yet run.
+     - Passed in run eco-1: clock tree frozen with the 16 new sinks listed, no leaf buffer added.

@@ -47,6 +47,32 @@ sign-off timed, and the netlist equals the one that sign-off compared.
 ``|`` as the hierarchy divider, because the flattened instance and net names
 contain ``/``.
 
+Release 1.2 adds no pin, so its abstract equals that of release 1.1 apart
+from the database named in its first line. Its views are built by
+``make eco-handoff`` into ``build/eco/handoff/`` from the ECO database, which
+the make variable ``ECO_FINAL_ODB`` names (``build/eco/flow/8_eco.odb`` by
+default). The same rules as in release 1.1 build them, and the timing models
+also get the reset arcs of section 6.2. ``make eco-update-views`` copies the
+abstract and the two models to ``views/1.2/``.
+
+Release 1.2 keeps the pins, supplies, clocks, scan ports and outline of 1.1,
+and its figures differ from those of 1.1 as the next table gives. They come
+from the sign-off of run eco-1, the ECO database of release 1.2.
+
+.. table:: Release 1.2 figures that differ from 1.1 (run eco-1)
+
+   ====================================  ===========  ===========
+   Figure                                1.1          1.2
+   ====================================  ===========  ===========
+   Setup slack, func, slow               +0.0004 ns   +0.0045 ns
+   Setup slack, shift, slow              +1.068 ns    +0.444 ns
+   Hold slack, fast                      +0.067 ns    +0.021 ns
+   Standard cells, fill excluded         59,429       59,530
+   Scan flops, longest chain             8,775, 544   8,791, 551
+   Power on the workload                 50.07 mW     50.17 mW
+   Port registers from the mean arrival  0.214 ns     0.215 ns
+   ====================================  ===========  ===========
+
 2 Pins
 ======
 
@@ -203,11 +229,98 @@ The clock-to-output figures of the models are given in the next table, in ns.
    ==================  ========  ==============  ==============
 
 The models are of func mode, in which ``scan_en`` and ``scan_mode`` are held
-at 0. Both appear as pins with their capacitance and no timing. The reset
-pins carry a setup figure only, which bounds the release against the clock
-at the reset synchronizers. The models carry no derate, so the top applies its own. The
-models also give the block's die area and its leakage (97.8 uW slow, 42.7 uW
-fast).
+at 0. Both appear as pins with their capacitance and no timing. The models
+also give the block's die area and its leakage (97.8 uW slow, 42.7 uW fast).
+
+6.1 Derate
+----------
+
+The timing models carry no derate. ``write_timing_model`` sets the SDC's
+derates aside while it times the block, so every arc holds the figure of flat
+timing without derate, and the view check compares them on that basis
+(section 14). Sign-off times the block with 5% on cell and net delays (0.95
+early, 1.05 late), and the top applies the same to the model as follows.
+
+The clock-to-output arcs are delay arcs, which the top's own
+``set_timing_derate -cell_delay`` scales as it scales those of any cell. This
+gives the figures of flat timing with the derate within 2 ps.
+
+The setup and hold arcs are timing checks, which a cell-delay derate leaves
+unchanged, although sign-off derates the paths inside the block that they
+stand for. The top adds the margin of the next table as clock uncertainty on
+the block's clock pins. An uncertainty set on a pin replaces that of its
+clock, so the value set is the clock's own uncertainty plus the margin. For
+an instance ``u_prd`` at the slow corner, clk_dsp then takes
+``set_clock_uncertainty -setup 0.523 [get_pins u_prd/clk_dsp]`` (0.261 ns of
+uncertainty and a margin of 0.262 ns) and
+``set_clock_uncertainty -hold 0.286 [get_pins u_prd/clk_dsp]`` (0.05 ns and
+0.236 ns). Each margin is the largest over the ports of its clock, so it is
+pessimistic by up to 0.09 ns for some ports.
+
+.. table:: Derate margin of the setup and hold arcs (release 1.2, run eco-1)
+
+   ========  ===========  ==========  ===========  ==========
+   Clock     Setup, slow  Hold, slow  Setup, fast  Hold, fast
+   ========  ===========  ==========  ===========  ==========
+   clk_dsp   0.262 ns     0.236 ns    0.102 ns     0.102 ns
+   cfg_clk   0.085 ns     0.085 ns    0.036 ns     0.036 ns
+   ========  ===========  ==========  ===========  ==========
+
+The figures were measured by ``make eco-derate`` on the release 1.2 database
+of run eco-1, and the same run on the release 1.1 database gave the same
+margins within 1 ps. It times every port figure in flat timing with and
+without the derate, and in the models under the SDC's derate, and writes them
+by port group to ``build/eco/handoff/checks/derate.rpt``. For example, the
+setup arc of ``rep_ready`` (rising) against clk_dsp at the slow corner is
+-0.337 ns in the model and in flat timing without derate, and -0.074 ns in
+flat timing with it. The clock to output of ``ft_out[110]`` at the slow
+corner is 5.581 ns without derate, 5.860 ns in flat timing with the derate
+and 5.859 ns in the model under it.
+
+6.2 Reset pins
+--------------
+
+Each reset pin carries a recovery and a removal arc against each clock whose
+synchronizer it feeds, for its release (rising edge) only. ``rst_dsp_n`` has
+arcs against clk_dsp and against cfg_clk, whose copy of the clk_dsp reset
+clears the acknowledge synchronizer, and ``rst_cfg_n`` has arcs against
+cfg_clk. ``write_timing_model`` writes a recovery check as a setup arc, and
+writes no removal arc because the functional SDC takes the hold checks of the
+resets away. The session that writes each release 1.2 model therefore times
+both checks again, in the way that the tool times its other arcs, and
+rewrites the arcs of the reset pins. The release 1.1 models carry the setup
+arcs only.
+
+Like every check of the models, the reset arcs count from the block's clock
+pin with the insertion delay inside them. The next table gives the arcs, the
+insertion delay at the synchronizer flops, and the part of the release that
+lies inside the block (pin to synchronizer flop and the flop's recovery
+time), as ``make eco-handoff`` logs them in ``build/eco/handoff/logs/``.
+
+.. table:: Reset arcs of the release 1.2 models (run eco-1)
+
+   =============  ========  ======  ========  =======  =========  ============
+   Pin            Clock     Corner  Recovery  Removal  Insertion  Inside block
+   =============  ========  ======  ========  =======  =========  ============
+   ``rst_dsp_n``  clk_dsp   slow    -2.956    2.992    3.321      0.365
+   ``rst_dsp_n``  cfg_clk   slow    -0.397    0.435    0.769      0.373
+   ``rst_cfg_n``  cfg_clk   slow    -0.390    0.426    0.773      0.383
+   ``rst_dsp_n``  clk_dsp   fast    -1.287    1.302    1.436      0.148
+   ``rst_dsp_n``  cfg_clk   fast    -0.199    0.214    0.349      0.149
+   ``rst_cfg_n``  cfg_clk   fast    -0.201    0.214    0.351      0.150
+   =============  ========  ======  ========  =======  =========  ============
+
+All figures are in ns. The release is synchronized inside the block, so the
+block's own SDC sets no removal requirement and bounds the path from the pin
+to the synchronizer flops to one clk_dsp period (8.695 ns) without clock
+latency. A top that constrains its reset in the same way, with
+``set_false_path -hold`` and ``set_max_delay -ignore_clock_latency``, drops
+the removal arcs with the false path. Its bound then ends on a recovery arc,
+which counts the insertion delay as time gained, so the bound must be reduced
+by the insertion delay of the table. For example, a bound of 8.695 ns to
+``rst_dsp_n`` is written as 5.374 ns (8.695 ns less 3.321 ns) at the slow
+corner, which leaves the top's path 8.330 ns (8.695 ns less the 0.365 ns
+inside the block).
 
 7 Resets
 ========
@@ -244,7 +357,9 @@ both clocks at 25 MHz. ``scan_en`` selects the scan input of every flop and
 opens every clock gate. ``scan_mode`` bypasses the reset synchronizers, so
 that the reset pins drive the flops directly, and must be held still while
 shifting. Both are held at 0 in func mode. The scan shift simulation of the
-final netlist passed all 17 chains in run close-2.
+final netlist passed all 17 chains in run close-2. In release 1.2 the 16 new
+flops lengthen chain 4 to 551 flops and chains 7 and 8 to 547, and the scan
+shift simulation passed all 17 chains in run eco-1.
 
 9 Feedthrough
 =============
@@ -289,7 +404,11 @@ netlist with extracted parasitics, at the typical corner, with clk_dsp at
 ============
 
 The register map, its reset values and the register port handshake are
-given in the interface specification (sections 1.3 and 3).
+given in the interface specification (sections 1.3 and 3). Release 1.2 adds
+BEAM_ENABLE at 0x018 (reset 0x0000_00FF by ``rst_dsp_n``, kept by
+``rst_cfg_n``), and its ID reads 0x5052_4402 (revision 2) where 1.1 reads
+0x5052_4401. With BEAM_ENABLE at its reset value the block behaves as 1.1
+apart from those two reads.
 
 13 Known misses
 ===============
@@ -299,10 +418,16 @@ limit of the specification is missed. The points below are known and bear on
 integration.
 
 - The worst setup path inside the block keeps 0.4 ps of slack at the slow
-  corner (ingress queue head to an address register of bank 0). The block's
-  own timing has no margin beyond the specification's uncertainty.
-- The timing models carry no derate, and the reset pins carry no removal
-  figure.
+  corner in 1.1 and 4.5 ps in 1.2 (ingress queue head to an address register
+  of bank 0). The block's own timing has no margin beyond the
+  specification's uncertainty.
+- In release 1.2 the hold slack at the fast corner is +0.021 ns, on the new
+  read-back paths into the register port's read-hold registers, inside the
+  block.
+- The timing models carry no derate, and the top adds the margin of
+  section 6.1 to their setup and hold arcs.
+- The release 1.1 models give the release of each reset as a setup arc and
+  carry no removal arc. The release 1.2 models carry both (section 6.2).
 - The saturation of the 24-bit interval count after 2^24 cycles without a
   search is beyond the reach of the top-level testbench, so sign-off counts
   its mutant as a survivor. The sequencer's unit testbench catches it (test
@@ -337,3 +462,25 @@ corner has 439 setup, 436 hold and 504 clock-to-output figures.
    slow    0.01 ps              0.01 ps              -1.8 ps (``rep_data[46]``)
    fast    -0.01 ps             -0.01 ps             -1.8 ps (``rep_data[29]``)
    ======  ===================  ===================  =========================
+
+For release 1.2, ``make eco-check-views`` runs the same three checks with the
+ECO database, the views in ``build/eco/handoff/`` and ``views/1.2/``, and the
+output of the ECO's sign-off run (``build/signoff/eco``, make variable
+``ECO_SIGNOFF_OUT``). It adds two checks and fails at the end if any part
+failed.
+
+- Each model holds three recovery and three removal arcs, and flat timing
+  with the hold false path of the resets left out gives every figure of the
+  model within 10 ps, the removal checks included. The comparison is written
+  to ``build/eco/handoff/checks/resets_vs_flat.rpt``.
+- The 1.2 abstract equals the 1.1 abstract (``views/vence_prd.lef``) byte for
+  byte apart from the database named in its first line, so that no pin has
+  moved. ``make eco-check-abstract`` runs this compare alone.
+
+With ``ECO_FINAL_ODB`` set to the release 1.1 database, every part passed.
+The model comparison gave the worst differences of the table above, and the
+reset comparison found 1,886 figures a corner, which are the 1,883 of the
+model comparison and the three removal checks, all within 0.01 ps for the
+resets. A copy of the abstract with one pin moved by 0.48 um failed the
+compare, and the release 1.1 models failed the reset comparison at both
+corners, with no recovery or removal arc and three removal figures missing.

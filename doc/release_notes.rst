@@ -7,6 +7,49 @@
 Vence-PRD release notes
 =========================
 
+1.2
+===
+
+Released: the ``vence_prd`` hard macro of 1.1 with one enable bit a beam.
+BEAM_ENABLE (0x018, reset 0x0000_00FF) lets the payload stop storing and
+searching a beam that covers no terminals. A period that starts with its
+beam's bit low is accepted and discarded whole, and changes neither the
+region, ENERGY nor DROPS (specification, section 5.1). ID reads revision 2
+(0x5052_4402). No port, pin, SRAM or clock is added, the LEF equals that of
+1.1 apart from the database named in its first line, and with BEAM_ENABLE at
+its reset value the block behaves as 1.1 except for the reads of ID and
+0x018.
+
+The change is a functional ECO on the final database of 1.1: 86 cells of
+patch logic and flops, 14 antenna diodes and one hold buffer, with every 1.1
+cell in its place and size (``runs/eco1.rst``). The 1.1 RTL, testbench, flow
+and sign-off configuration are unchanged, so ``make signoff`` still builds
+and signs off 1.1. The RTL and testbench changes are patches in ``eco/``.
+
+Changes against 1.1 besides the function:
+
+- The timing models carry recovery and removal arcs on both reset pins, and
+  the integration notes give how the top applies sign-off's 5% derate to the
+  models (sections 6.1 and 6.2), with figures measured on the 1.2 database.
+- The testbench of 1.2 has four more runs (twelve in all) and catches two
+  further mutants of a second draw (test plan, section 6).
+
+Run and commit: run eco-1 (``runs/eco1.rst``) on the database of run
+close-3, signed off by ``make eco-signoff SIGNOFF_FLAGS=--record`` and by the
+release run in ``runs/release.rst``. Tag v1.2.
+
+Open or known:
+
+- The worst setup path keeps 4 ps of slack at the slow corner in the flow's
+  timing (the 1.1 path from the ingress queue head to a bank 0 address
+  register). A layout change near it can move it by 10 ps.
+- Mutants 102 (as in 1.1) and 96 (equivalent, but its proof did not finish
+  in sign-off's time) survive the default draw of the 1.2 testbench. Mutants
+  106 and 108 of a second draw change no output at the specified clocks.
+- The race check of ``enable_race`` is per beam, and the model's own timing
+  never splits a race (test plan, section 6.7).
+- The RTL comparison rests 262 of 28,805 compare points on random runs.
+
 1.1
 ===
 

@@ -49,6 +49,7 @@ foreach name [read_list $eco_build/8_1_patch.nets] {
 
 set fixed_cells 0
 foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
     if {[dict exists $old_cells [$inst getName]]} {
         $inst setDoNotTouch 1
         incr fixed_cells

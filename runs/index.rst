@@ -26,6 +26,8 @@ lines.
    close-2a  18bdfb5  global route   +0.066    0         -0.207     0         n/a               n/a         close2
    close-2   e51663e  sign-off       +0.0004   0         +0.067     0         0                 2,323,797   close2
    close-3   a4bbfb6  sign-off       +0.0004   0         +0.067     0         0                 2,323,797   close3
+   eco-1a    n/a      GDS            -0.334    -14.067   +0.020     0         0 router markers  2,325,820   eco1
+   eco-1b    n/a      GDS            -0.006    -0.006    +0.018     0         0 router markers  2,325,813   eco1
    ========  =======  =============  ========  ========  =========  ========  ================  ==========  ===========
 
 The global route of each run that reached detailed routing is given below:

@@ -164,10 +164,14 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is None:
         continue
-    for shape in wire.getShapes():
-        layer = shape.getTechLayer()
-        if layer.getRoutingLevel() > top_level:
-            high_wires.add(net.getName())
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            if decoder.getLayer().getRoutingLevel() > top_level:
+                high_wires.add(net.getName())
+        opcode = decoder.next()
 check("signal layers", not high_wires, f"{len(high_wires)} nets above {TOP_SIGNAL_LAYER}")
 routing_top = block.getMaxRoutingLayer()
 check("routing layer setting", 0 < routing_top <= top_level,

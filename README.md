@@ -8,89 +8,102 @@ refines up to four candidates a beam into 64-bit reports of root, metric,
 frequency offset and timing advance. It also carries the payload's 136-bit
 downlink sample bus from west to east through two register stages. The
 detector runs on `clk_dsp` at 115 MHz (slow corner, 1.08 V, 125 C), and a
-register port runs on the asynchronous 25 MHz `cfg_clk`.
+register port runs on the asynchronous 25 MHz `cfg_clk`. From release 1.2 a
+register bit a beam (BEAM_ENABLE) stops the storing and search of a beam that
+covers no terminals.
 
-![Routed layout of run close-3, the same picture as close-2's](doc/layout.png)
+![Routed layout of release 1.2 (run eco-1), its 101 ECO cells in green](doc/layout_eco.png)
+
+## Releases
+
+| Release | Block | Run | Tag | Built by |
+|---|---|---|---|---|
+| 1.0 | the signed-off block | close-2 | `v1.0` | `make signoff` |
+| 1.1 | 1.0 rebuilt from a fresh clone, with exact LATENCY tests | close-3 | `v1.1` | `make signoff` |
+| 1.2 | 1.1 with BEAM_ENABLE, a functional ECO on the 1.1 final database | eco-1 | `v1.2` | `make eco-signoff` |
+
+`make signoff` builds release 1.1 from a clean checkout (synthesis to the
+ECO rounds and GDS, hand-off views) and signs it off with
+`signoff/vence_prd.toml`; its RTL, testbench, flow and configuration are
+those of 1.1. `make eco-signoff` builds 1.2 from the 1.1 final database that
+`make signoff` leaves in `build/flow/`: it applies the patches in `eco/` to a
+copy of the RTL and testbench, synthesizes that copy as the reference for
+the equivalence checks, patches, places and routes the netlist change, runs
+one repair round on the new and touched nets, builds the 1.2 views and signs
+off with `signoff/vence_prd_eco.toml`, which includes the same locked limits
+and freezes the 1.1 layout. The 1.1 views are rebuilt from tag `v1.1`.
 
 ## Targets and results
 
-The table gives the specification's targets against the latest measured
-figures. Each figure names the run that made it; runs are listed in
-`runs/index.rst`. Run close-3 built the block from a fresh clone of main at
-commit a4bbfb6 (tag v1.0), and `make signoff SIGNOFF_FLAGS=--record` on that
-clone at commit 8b3baa9, whose flow and view files are the same, ends SIGNOFF
-PASS: 30 checks pass, and frozen, levels, faults and record do not apply to
-that run. Every stage report of close-3 equals that of close-2, so the
-records of both (`runs/close3.rst`, `runs/close2.rst`) describe this layout.
+The table gives the specification's targets against the figures of release
+1.2, from run eco-1 and its sign-off, with those of 1.1 (run close-3) where
+they differ. Runs are listed in `runs/index.rst`. `make eco-signoff
+SIGNOFF_FLAGS=--record` on the eco-1 database ends SIGNOFF PASS (31 checks,
+record written), and the release run (`--release`) ends SIGNOFF PASS with 32
+checks.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured, 1.2 (1.1) | Run |
 |---|---|---|---|
-| clk_dsp setup, slow corner | 8.695 ns (115 MHz), no negative slack | +0.0004 ns in func, +1.068 ns in shift | close-3, sign-off |
-| Hold, every corner | no negative slack | +0.067 ns at the fast corner, +0.129 ns typical, +0.195 ns slow | close-3, sign-off |
-| Flow timing against sign-off | same worst paths within 2% of the period | the five worst setup (slow) and hold (fast) endpoints equal to the picosecond | close-3, final database |
-| SRAM clock lead (R9) | about 0.9 ns at the slow corner | 0.886 ns after the clock tree, 0.803 ns routed (0.375 ns fast) | close-3 |
-| Port registers near the mean clock arrival | within 500 ps | within 214 ps of the mean at slow, 147 ps typical, 133 ps fast | close-3, sign-off |
-| Clock-pin slew, typical corner | at most 150 ps | 69.1 ps worst of 8,775 register clock pins | close-3, sign-off |
-| Slew and capacitance | Liberty and SDC limits | no miss at any corner (worst SRAM input 0.527 ns against 0.595 ns at slow) | close-3, sign-off |
+| clk_dsp setup, slow corner | 8.695 ns (115 MHz), no negative slack | +0.0045 ns in func (+0.0004), +0.444 ns in shift (+1.068) | eco-1, sign-off |
+| Hold, every corner | no negative slack | +0.021 ns at the fast corner (+0.067), +0.049 ns typical, +0.057 ns slow | eco-1, sign-off |
+| ECO: 1.1 cells moved, resized, removed | 0 (goals set from the patch's plan) | 0, 0, 0 | eco-1, sign-off |
+| ECO: cells added, nets rerouted | at most 140 and 400 (same goals) | 87 and 246 | eco-1, sign-off |
+| ECO: frozen 1.1 layout | ports, pins, order, outline, placement, clock tree | unchanged, 16 new sinks listed | eco-1, sign-off |
+| SRAM clock lead (R9) | about 0.9 ns at the slow corner | 0.886 ns after the clock tree, 0.803 ns routed (0.375 ns fast) | close-3 (unchanged by the ECO) |
+| Port registers near the mean clock arrival | within 500 ps | within 215 ps of the mean at slow (214) | eco-1, sign-off |
+| Clock-pin slew, typical corner | at most 150 ps | 69.1 ps worst of 8,799 register clock pins | eco-1, sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner | eco-1, sign-off |
 | Search interval | at most 131,072/lanes cycles | 32,768 cycles at 4 lanes | bench `workload` |
 | Report latency | at most 48,000 cycles | 42,131 cycles | bench `workload` |
 | Lanes | 4 to 12, nearest 33,000 placed cells | 4 | trial count |
-| Placed cells | about 33,000 (planned size corrected to about 59,000) | 59,429 routed, fill excluded | close-3, sign-off |
-| Utilization | 46% within one point | 46.1% | close-3, sign-off |
-| Outline | 2:1, long side east-west | die 3235.68 x 1617.84 um, frozen | close-3 |
-| Global-route overflow | 0 at release | 0 | close-3, global route |
-| Static IR drop | 3% per rail | 0.21% (2.47 mV, VDD) | close-3, sign-off |
-| Current density | DC limits of the technology LEF | worst 0.336 of the limit | close-3, `scripts/check_current.py` |
-| Power on the workload | reported | 50.1 mW (16.2 mW in the clock) | close-3, sign-off |
-| Scan shift, four-state reset, feedthrough latency | every chain, no unknown control output, exactly two cycles | 17 of 17 chains (8,775 flops), 0 unknowns, 136 of 136 bits | close-3, own checks |
-| DRC and LVS | clean | both pass (DRC without the kit's extra rules, as a release of this size) | close-3, sign-off |
-| RTL against the final netlist | every register | passes, 263 of 28,757 points resting on the random runs | close-3, sign-off |
-| Testbench, coverage, mutants | pass | 8 runs pass, 99.8% lines, 99.2% branches, 30 of 30 and 19 of 20 mutants | close-3, sign-off |
+| Placed cells | about 33,000 (planned size corrected to about 59,000) | 59,530 routed, fill excluded (59,429) | eco-1, sign-off |
+| Utilization | 46% within one point | 46.1% | eco-1, sign-off |
+| Outline | 2:1, long side east-west | die 3235.68 x 1617.84 um, frozen | eco-1 |
+| Global-route overflow | 0 at release | 0 | eco-1, patch stage |
+| Static IR drop | 3% per rail | 0.21% (2.47 mV, VDD) | eco-1, sign-off |
+| Current density | DC limits of the technology LEF | worst 0.336 of the limit | eco-1, `scripts/check_current.py` |
+| Power on the workload | reported | 50.2 mW (16.2 mW in the clock) | eco-1, sign-off |
+| Scan shift, four-state reset, feedthrough latency | every chain, no unknown control output, exactly two cycles | 17 of 17 chains (8,791 flops, at most 551 a chain), 0 unknowns, 136 of 136 bits | eco-1, own checks |
+| DRC and LVS | clean | both pass (DRC without the kit's extra rules, as a release of this size) | eco-1, sign-off |
+| Equivalence and RTL against the final netlist | every register | both pass, 167 of 28,805 RTL points resting on the random runs | eco-1, sign-off |
+| Testbench, coverage, mutants | pass | 12 runs pass, 99.8% lines, 99.2% branches, 30 of 30 and 18 of 20 mutants | eco-1, sign-off |
 
 ## Status
 
-The RTL is frozen at the outline given in the specification. Since the
-freeze it has changed once, with a failing testbench run as the reason:
-LATENCY now counts each report from its own search start, even when the
-beam's next search starts while that report waits in the report queue.
+Release 1.2 is signed off. The change was made as a functional ECO on the
+final database of 1.1 (`runs/eco1.rst`). `eco/find_nets.py` finds the nets
+that the patch reuses by query, among them the period start compare, which
+has no net of its own in the synthesized netlist and is found by random
+simulation. `eco/patch.tcl` adds 86 cells beside their connections with every
+1.1 cell locked, and the repair round added one hold buffer with every 1.1
+cell and untouched net held. The first two layouts missed setup (-0.334 ns
+through the new discard select, then -0.006 ns on the 1.1 worst path from
+rerouted 1.1 nets beside it), and the third closed at +0.0045 ns. The
+patched copy's testbench has twelve runs, four of them for the enable,
+including the write near a period start whose whole period may follow
+either value.
 
-Run close-2 took the frozen RTL from an empty build folder through synthesis,
-placement, the clock tree, routing and two ECO rounds to a GDS, and the whole
-`signoff run` of that layout ends SIGNOFF PASS. The flow's timing equals
-sign-off's, because its estimates and its extraction carry sign-off's
-capacitance factors by corner. The ingress is placed compactly beside the west
-SRAM column, the registers on the SRAM inputs stand beside their pins, and
-synthesis keeps register arrays as named flops, so the RTL comparison passes.
-Sinks that the tree builder hung on long upper clock nets get leaf buffers of
-their own, which took the worst clock-pin slew at the typical corner from
-158.9 ps (close-1) to 69.1 ps. The ECO stage repairs from the routed
-extraction and then upsizes the drivers of pins within 5% of a slew or
-capacitance limit, which cleared the last slew and capacitance misses. The
-worst setup path keeps 0.4 ps of slack at the slow corner. Run close-3 built
-the same layout again from a fresh clone, and every stage report, the netlist,
-the LEF and the Liberty models came out identical.
+Release 1.1 is unchanged: its RTL, testbench, flow, sign-off configuration
+and views are those of tag `v1.1`, and `make signoff` still builds and signs
+it off. Run close-3 built it from a fresh clone with every stage report equal
+to that of close-2 (`runs/close3.rst`).
 
-The testbench reads LATENCY exactly once, in `reset_dsp`, from the search
-start rule of the specification (section 6), and so catches mutant 22
-(LATENCY one cycle low). Mutant 102, the saturation of the 24-bit interval
-count after 2^24 cycles without a search, is out of reach of a top-level run
-within the testbench's 40 s, and sign-off counts it as its one survivor. A
-unit testbench of the sequencer (`make unit-bench`, in CI) reaches that count
-through the sequencer's own ports and catches both mutants. The test plan
-gives the details.
+Known and open (release notes, test plan):
 
-The hand-off views (`make handoff`) and `doc/integration.rst` give the
-close-2 figures, which close-3 repeats, and the committed LEF and Liberty
-models, built from the close-2 layout, are equal to those built from close-3
-and held so by sign-off.
-
-Release 1.0 (tag `v1.0`) is made from run close-2 and release 1.1 (tag
-`v1.1`) from run close-3: a `signoff run --release` of each database ended
-SIGNOFF PASS with nothing open (31 checks). `doc/release_notes.rst` says what
-was released and what is known to remain, and `runs/release.rst` gives the
-checksums of the hand-off views.
-
-The runs are named in `runs/index.rst` with their commits.
+- The worst setup path keeps 4.5 ps of slack at the slow corner (the 1.1
+  path from the ingress queue head to a bank 0 address register, 0.4 ps in
+  1.1). Rerouting beside it moved it by 10 ps in run eco-1b.
+- Mutant 102 (saturation of the interval count after 2^24 cycles) survives
+  the top-level testbench and is caught by the unit testbench of the
+  sequencer (`make unit-bench`), which sign-off does not count. Mutant 96
+  (`since_start` without reset) changes no output, but in the 1.2 run
+  sign-off's proof did not finish in its time, so it counts as a survivor.
+- The race check of `enable_race` is per beam, and the model's own timing
+  never splits a race. The 1.2 evidence for the new logic beyond sign-off's
+  draw comes from RTL variants and a second draw run by hand, not in CI.
+- The RTL comparison rests 167 of 28,805 compare points on random runs.
+- The timing models carry no derate. The integration notes give the margin
+  the top adds (section 6.1) and the reset arcs of the 1.2 models (6.2).
 
 ## Tools
 
@@ -104,8 +117,8 @@ read from `$PDK_ROOT` and the OpenROAD flow scripts' platform files from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, lane check, unit testbench, testbench, coverage and mutants, the flow through placement, floorplan check and early sign-off |
-| `make vectors` | regenerates `tests/cases/` from the model |
+| `make ci` | the test command: model tests, lane check, unit testbench, testbench, coverage and mutants of 1.1 and of the 1.2 copy, the flow through placement, floorplan check and early sign-off |
+| `make vectors` | regenerates `tests/cases/` from the model (1.1 cases, and the revision 2 cases in `tests/cases/eco/`) |
 | `make unit-bench` | runs the sequencer's unit testbench on the RTL and on the mutants listed in `tests/cases/sequencer_mutants.txt` |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving its database in `build/flow/` |
 | `make signoff` | rebuilds the block to GDS through the repair and electrical ECO rounds, builds the hand-off views and runs `signoff` and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` passes through) |
@@ -113,6 +126,11 @@ read from `$PDK_ROOT` and the OpenROAD flow scripts' platform files from
 | `make handoff` | builds the hand-off views from the final database into `build/handoff/`: GDS, LEF, netlist, SPEF at slow and fast, Liberty at slow and fast, SDC by mode |
 | `make check-views` | compares the committed views with the database and with flat timing, and the netlist and SPEF with sign-off's |
 | `make update-views` | copies the built LEF and Liberty models into `views/` |
+| `make eco-function` | release 1.2 testbench, coverage and mutants on the patched copy (in CI) |
+| `make eco` | builds the release 1.2 database in `build/eco/flow/` from the 1.1 final database: patch, route, repair, GDS |
+| `make eco-signoff` | builds the 1.2 database and views and runs `signoff` with `signoff/vence_prd_eco.toml` and the project's own checks on it (`SIGNOFF_FLAGS` as for `make signoff`) |
+| `make eco-handoff`, `make eco-update-views` | builds the 1.2 views into `build/eco/handoff/` and copies LEF and Liberty to `views/1.2/` |
+| `make -f eco/views.mk eco-check-views` | the view checks for 1.2, with the reset arcs and the abstract compared with 1.1's |
 
 ## Contents
 
@@ -124,7 +142,8 @@ read from `$PDK_ROOT` and the OpenROAD flow scripts' platform files from
 | `tests/` | model tests and the generated vectors (`tests/cases/`) |
 | `flow/` | Tcl flow by stage, constraints by mode (`flow/sdc/`) |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `eco/` | release 1.2: RTL and testbench patches, the patched copy's design file, the ECO and view scripts |
+| `signoff/` | sign-off configurations of 1.1 and 1.2, locked limits and open items |
 | `doc/` | specification, interface specification, integration notes, design review, test plan, release notes |
 | `runs/` | table of runs and their records |
-| `views/` | LEF abstract and Liberty models for integration, generated by `make handoff` |
+| `views/` | LEF abstract and Liberty models for integration: 1.1 by `make handoff`, 1.2 in `views/1.2/` by `make eco-handoff` |
