@@ -28,6 +28,7 @@ lines.
    close-3   a4bbfb6  sign-off       +0.0004   0         +0.067     0         0                 2,323,797   close3
    eco-1a    n/a      GDS            -0.334    -14.067   +0.020     0         0 router markers  2,325,820   eco1
    eco-1b    n/a      GDS            -0.006    -0.006    +0.018     0         0 router markers  2,325,813   eco1
+   eco-1     e23d0e5  sign-off       +0.0045   0         +0.021     0         0                 2,325,871   eco1
    ========  =======  =============  ========  ========  =========  ========  ================  ==========  ===========
 
 The global route of each run that reached detailed routing is given below:
@@ -48,3 +49,10 @@ Run close-3 rebuilt the block from a fresh clone and reproduced close-2 in
 every stage report. Release 1.0 was judged on the close-2 database and release
 1.1 on the close-3 database, each by a release run of its own, recorded in
 ``release.rst``.
+
+Runs eco-1a, eco-1b and eco-1 are the beam enable ECO of release 1.2 on the
+close-3 database (``eco1.rst``). They keep the 1.1 routes of every untouched
+net, and their incremental global routes of the touched nets had no
+overflow. Their lengths of the read-data and detector nets were not measured,
+since the ECO touches none of them. Release 1.2 was judged on the eco-1
+database by its own release run.
