@@ -53,6 +53,6 @@ every stage report. Release 1.0 was judged on the close-2 database and release
 Runs eco-1a, eco-1b and eco-1 are the beam enable ECO of release 1.2 on the
 close-3 database (``eco1.rst``). They keep the 1.1 routes of every untouched
 net, and their incremental global routes of the touched nets had no
-overflow. Their lengths of the read-data and detector nets were not measured,
-since the ECO touches none of them. Release 1.2 was judged on the eco-1
-database by its own release run.
+overflow. Their lengths of the read-data and detector nets were not
+measured. The patch itself touches none of those nets. Release 1.2 was judged
+on the eco-1 database by its own release run.
