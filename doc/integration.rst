@@ -477,10 +477,14 @@ failed.
   byte apart from the database named in its first line, so that no pin has
   moved. ``make eco-check-abstract`` runs this compare alone.
 
-With ``ECO_FINAL_ODB`` set to the release 1.1 database, every part passed.
-The model comparison gave the worst differences of the table above, and the
-reset comparison found 1,886 figures a corner, which are the 1,883 of the
-model comparison and the three removal checks, all within 0.01 ps for the
-resets. A copy of the abstract with one pin moved by 0.48 um failed the
-compare, and the release 1.1 models failed the reset comparison at both
-corners, with no recovery or removal arc and three removal figures missing.
+On the release 1.2 database of run eco-1, after its sign-off, every part
+passed: the abstract 17 of 17, each model comparison 20 of 20 (1,883
+figures a corner, worst differences 0.0 ps for setup and hold and -1.8 ps
+for clock to output), the netlist and both SPEF files equal to those that
+sign-off compared, and the reset comparison 20 of 20 (1,886 figures a corner)
+with three recovery and three removal arcs in each model. The 1.2 abstract
+equals that of 1.1 apart from its first line. With ``ECO_FINAL_ODB`` set to
+the release 1.1 database, every part passed as well. A copy of the abstract
+with one pin moved by 0.48 um failed the compare, and the release 1.1 models
+failed the reset comparison at both corners, with no recovery or removal arc
+and three removal figures missing.
