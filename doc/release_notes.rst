@@ -40,15 +40,15 @@ release run in ``runs/release.rst``. Tag v1.2.
 
 Open or known:
 
-- The worst setup path keeps 4 ps of slack at the slow corner in the flow's
-  timing (the 1.1 path from the ingress queue head to a bank 0 address
-  register). A layout change near it can move it by 10 ps.
+- The worst setup path keeps 4.5 ps of slack at the slow corner (the 1.1
+  path from the ingress queue head to a bank 0 address register). Rerouting
+  beside it moved it by 10 ps in an earlier layout of the ECO.
 - Mutants 102 (as in 1.1) and 96 (equivalent, but its proof did not finish
   in sign-off's time) survive the default draw of the 1.2 testbench. Mutants
   106 and 108 of a second draw change no output at the specified clocks.
 - The race check of ``enable_race`` is per beam, and the model's own timing
   never splits a race (test plan, section 6.7).
-- The RTL comparison rests 262 of 28,805 compare points on random runs.
+- The RTL comparison rests 167 of 28,805 compare points on random runs.
 
 1.1
 ===
