@@ -16,6 +16,7 @@ ECO_PATCHES  := eco/rtl.patch $(wildcard eco/tb.patch)
 # ----------------------------------------------------------------------------
 
 $(ECO)/src.stamp: $(ECO_PATCHES) $(RTL) tb/vence_prd_tb.sv FORCE
+	@mkdir -p $(ECO)
 	$(stamp)
 
 $(ECO_SRC)/patched: $(ECO)/src.stamp
@@ -68,6 +69,7 @@ endef
 ECO_PATCH_INPUTS := eco/find_nets.py eco/patch.tcl flow/setup.tcl flow/rc.tcl flow/sdc/func.sdc
 
 $(ECO)/patch.stamp: $(BUILD)/eco.stamp $(ECO_PATCH_INPUTS) FORCE
+	@mkdir -p $(ECO)
 	$(stamp)
 
 # Netlist patch, placement of the new cells and their global routes
@@ -84,6 +86,7 @@ eco-patch: $(ECO_FLOW)/8_1_patch.odb
 ECO_ROUTE_INPUTS := eco/route.tcl flow/setup.tcl flow/rc.tcl flow/sdc/func.sdc
 
 $(ECO)/route.stamp: $(ECO)/patch.stamp $(ECO_ROUTE_INPUTS) FORCE
+	@mkdir -p $(ECO)
 	$(stamp)
 
 # Detailed routing of the patch, fill and the extraction that repair reads
@@ -97,6 +100,7 @@ eco-route: $(ECO_FLOW)/8_2_route.odb
 ECO_REPAIR_INPUTS := eco/repair.tcl flow/setup.tcl flow/rc.tcl flow/clock_slew.tcl flow/sdc/func.sdc
 
 $(ECO)/repair.stamp: $(ECO)/route.stamp $(ECO_REPAIR_INPUTS) FORCE
+	@mkdir -p $(ECO)
 	$(stamp)
 
 # The 1.1 cells, which repair holds in place and size
