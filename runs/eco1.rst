@@ -157,9 +157,13 @@ patch beside them.
    ============================================  ============  ===================================
    Figure                                        1.1           1.2
    ============================================  ============  ===================================
-   Setup, func, slow / typical / fast            +0.0004 ns    +0.0045 / +2.059 / +2.835 ns
+   Setup, func, slow / typical / fast            +0.0004 /     +0.0045 / +2.059 / +2.835 ns
+                                                 +2.063 /
+                                                 +2.837 ns
    Setup, shift, slow                            +1.068 ns     +0.444 ns
-   Hold, fast / typical / slow                   +0.067 ns     +0.021 / +0.049 / +0.057 ns
+   Hold, fast / typical / slow                   +0.067 /      +0.021 / +0.049 / +0.057 ns
+                                                 +0.129 /
+                                                 +0.195 ns
    Clock-pin slew, typical                       69.1 ps       69.1 ps
    Port registers from the mean clock arrival    0.214 ns      0.215 ns
    Placed cells                                  59,429        59,530 (46.14% utilization)
@@ -193,3 +197,16 @@ should.
 ended SIGNOFF PASS with the release bars: 32 checks passed, record among them
 (20 of 20 figures within 2% of ``runs/signoff.csv``), and levels and faults
 did not apply. ``runs/release.rst`` gives the views' checksums.
+
+6 Release 1.1 after the ECO
+===========================
+
+``make signoff`` on main after the ECO's files had landed, with the 1.1 RTL,
+testbench, flow, configuration and views unchanged, and on the 1.1 build
+whose stage stamps equal the committed files' content, rebuilt the 1.1
+hand-off views and ran ``signoff run signoff/vence_prd.toml`` and the own
+checks. It ended SIGNOFF PASS with 31 checks, record among them (the 1.1
+figures within 2% of ``runs/signoff.csv``), and the own checks passed. Its
+figures equal those of close-3. The 1.1 flow was not rebuilt from a fresh
+clone in this run; run close-3 did that at tag v1.0's flow files, which are
+unchanged.

@@ -40,7 +40,9 @@ The table gives the specification's targets against the figures of release
 they differ. Runs are listed in `runs/index.rst`. `make eco-signoff
 SIGNOFF_FLAGS=--record` on the eco-1 database ends SIGNOFF PASS (31 checks,
 record written), and the release run (`--release`) ends SIGNOFF PASS with 32
-checks.
+checks. `make signoff`, run again on the 1.1 build after the ECO had landed,
+ends SIGNOFF PASS with 31 checks and the close-3 figures
+(`runs/eco1.rst`, section 6).
 
 | Target | Specification | Measured, 1.2 (1.1) | Run |
 |---|---|---|---|
