@@ -25,6 +25,10 @@ eco`` runs three stages on it at 8 threads, each saving its database in
   every 1.1 cell and every untouched 1.1 net held, routing, fill, extraction
   and GDS, 20 minutes.
 
+The three stages of eco-1 ran from the scripts as committed: the content
+hash in each stage's stamp equals that of the committed inputs, so ``make
+eco`` on a checkout of the release finds every stage current.
+
 The patch finds what it reuses by query. The period start compare
 (``idle[sample_beam] > IDLE_GAP``) has no net of its own in the 1.1 netlist,
 which ABC restructured, so ``find_nets.py`` simulates the netlist on 4,096
