@@ -35,8 +35,11 @@ Changes against 1.1 besides the function:
   further mutants of a second draw (test plan, section 6).
 
 Run and commit: run eco-1 (``runs/eco1.rst``) on the database of run
-close-3, signed off by ``make eco-signoff SIGNOFF_FLAGS=--record`` and by the
-release run in ``runs/release.rst``. Tag v1.2.
+close-3, built by the ECO scripts of commit c66d59a and the repair round of
+commit e23d0e5, which also holds the 1.2 views and recorded figures, and
+signed off by ``make eco-signoff SIGNOFF_FLAGS=--record`` and by the release
+run in ``runs/release.rst``. CI passed on commit 60cd677 (8 checks, 944 s).
+Tag v1.2.
 
 Open or known:
 
