@@ -26,18 +26,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_dsp", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "cfg_clk", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "clk_dsp",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_dsp_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_dsp_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "vence_prd_tb",
-    "files": ["tb/vence_prd_tb.sv"],
+    "files": [
+      "tb/vence_prd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases/eco"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -48,14 +68,28 @@
       "+test=registers",
       "+test=reset_dsp",
       "+test=reset_cfg",
-      "+test=held_report"
+      "+test=held_report",
+      "+test=beam_enable",
+      "+test=enable_capture",
+      "+test=enable_race",
+      "+test=enable_reset"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -108,7 +108,7 @@ class Block:
     # free_choice "stored" or "discarded" times each write beside the
     # stimulus so that every free beam's period is stored or discarded. With
     # None the write lands at the corner's access point.
-    def __init__(self, scenario, corner, revision=1, free_choice=None):
+    def __init__(self, scenario, corner, revision=reg.REVISION, free_choice=None):
         self.scenario = scenario
         self.corner = corner
         self.revision = revision
@@ -709,7 +709,7 @@ def cached_period(beam, words, steps, threshold):
     return _period_cache[key]
 
 
-def play(scenario, corners=CORNERS, revision=1):
+def play(scenario, corners=CORNERS, revision=reg.REVISION):
     outcomes = [(corner, Block(scenario, corner, revision).run()) for corner in corners]
     reference_corner, reference = outcomes[0]
     for corner, outcome in outcomes[1:]:

@@ -25,6 +25,7 @@ ENABLE_RESET    = 0xFF
 
 # Revision 1 is release 1.1. Revision 2 adds BEAM_ENABLE.
 REVISIONS       = (1, 2)
+REVISION        = 2   # the default: the function of releases 1.2 and 1.3
 IDENTIFIERS     = {1: 0x5052_4401, 2: 0x5052_4402}
 
 
@@ -49,7 +50,7 @@ class UnknownValue(Exception):
 
 
 class RegisterFile:
-    def __init__(self, lanes, revision=1):
+    def __init__(self, lanes, revision=REVISION):
         if revision not in REVISIONS:
             raise ValueError(f"revision {revision} is not one of {REVISIONS}")
         self.lanes = lanes

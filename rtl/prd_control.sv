@@ -29,6 +29,7 @@ module prd_control #(
 
     output logic [15:0]      threshold,
     output logic [15:0]      idle_gap,
+    output logic [7:0]       beam_enable,
 
     input  logic             root_read,
     input  logic [5:0]       root_index,
@@ -44,11 +45,12 @@ module prd_control #(
     localparam logic [9:0] ADDRESS_THRESHOLD = 10'h003;
     localparam logic [9:0] ADDRESS_IDLE_GAP  = 10'h004;
     localparam logic [9:0] ADDRESS_LANES     = 10'h005;
+    localparam logic [9:0] ADDRESS_ENABLE    = 10'h006;
     localparam logic [9:0] ADDRESS_INTERVAL  = 10'h01C;
     localparam logic [9:0] ADDRESS_LATENCY   = 10'h01D;
     localparam logic [9:0] ADDRESS_COUNTS    = 10'h01E;
 
-    localparam logic [31:0] BLOCK_ID = 32'h5052_4401;
+    localparam logic [31:0] BLOCK_ID = 32'h5052_4402;
 
     logic       write;
     logic       energy_select;
@@ -71,14 +73,18 @@ module prd_control #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            threshold <= 16'h1000;
-            idle_gap  <= 16'h0100;
+            threshold   <= 16'h1000;
+            idle_gap    <= 16'h0100;
+            beam_enable <= 8'hFF;
         end else if (write) begin
             if (access_address == ADDRESS_THRESHOLD) begin
                 threshold <= access_wdata[15:0];
             end
             if (access_address == ADDRESS_IDLE_GAP) begin
                 idle_gap <= access_wdata[15:0];
+            end
+            if (access_address == ADDRESS_ENABLE) begin
+                beam_enable <= access_wdata[7:0];
             end
         end
     end
@@ -167,6 +173,7 @@ module prd_control #(
                 ADDRESS_THRESHOLD: access_rdata[15:0] = threshold;
                 ADDRESS_IDLE_GAP:  access_rdata[15:0] = idle_gap;
                 ADDRESS_LANES:     access_rdata[3:0] = 4'(LANES);
+                ADDRESS_ENABLE:    access_rdata[7:0] = beam_enable;
                 ADDRESS_INTERVAL:  access_rdata[23:0] = interval;
                 ADDRESS_LATENCY:   access_rdata[23:0] = latency;
                 ADDRESS_COUNTS:    access_rdata = counts;

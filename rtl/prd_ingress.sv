@@ -13,6 +13,7 @@ module prd_ingress (
     output logic             s_axis_tready,
 
     input  logic [15:0]      idle_gap,
+    input  logic [7:0]       beam_enable,
     input  logic [7:0]       region_free,
     output logic             capture_start,
     output logic [2:0]       capture_beam,
@@ -91,6 +92,26 @@ module prd_ingress (
 
     assign new_period = idle[sample_beam] > idle_gap;
 
+    // Beam enable
+    // A period that starts with its beam's enable low is taken from the
+    // port and discarded whole. The region, its energy and both drop counts
+    // stay as they were, so a partial period left in capture is dropped by
+    // the next enabled period, as without the enable.
+    logic [7:0] discarding;
+    logic       discard;
+    logic       sample_kept;
+
+    assign discard     = new_period ? ~beam_enable[sample_beam] : discarding[sample_beam];
+    assign sample_kept = sample_valid & ~discard;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            discarding <= '0;
+        end else if (sample_valid && new_period) begin
+            discarding[sample_beam] <= ~beam_enable[sample_beam];
+        end
+    end
+
     // A region that has taken its last sample but not yet written its last
     // word is neither free nor capturing, so a new period finds it busy.
     always_comb begin
@@ -99,7 +120,7 @@ module prd_ingress (
         begin_capture = 1'b0;
         drop_period   = 1'b0;
         drop_sample   = 1'b0;
-        if (sample_valid) begin
+        if (sample_kept) begin
             if (new_period) begin
                 if (capturing[sample_beam]) begin
                     store       = 1'b1;

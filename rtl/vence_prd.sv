@@ -103,6 +103,7 @@ module vence_prd #(
     logic             access_wait;
     logic [15:0]      threshold;
     logic [15:0]      idle_gap;
+    logic [7:0]       beam_enable;
     logic             root_read;
     logic [5:0]       root_index;
     logic [15:0]      root_step;
@@ -161,6 +162,7 @@ module vence_prd #(
         .counts         (counts),
         .threshold      (threshold),
         .idle_gap       (idle_gap),
+        .beam_enable    (beam_enable),
         .root_read      (root_read),
         .root_index     (root_index),
         .root_step      (root_step)
@@ -198,6 +200,7 @@ module vence_prd #(
         .s_axis_tvalid  (s_axis_tvalid),
         .s_axis_tready  (s_axis_tready),
         .idle_gap       (idle_gap),
+        .beam_enable    (beam_enable),
         .region_free    (region_free),
         .capture_start  (capture_start),
         .capture_beam   (capture_beam),

@@ -179,7 +179,8 @@ def test_report_word_fields():
 # ----------------------------------------------------------------------------
 
 def test_register_map():
-    registers = reg.RegisterFile(8)
+    assert reg.RegisterFile(8).read(reg.ID) == 0x5052_4402
+    registers = reg.RegisterFile(8, revision=1)
     assert registers.read(reg.ID) == 0x5052_4401 and registers.read(reg.LANES) == 8
     assert registers.read(reg.root_address(63)) == 4096
     registers.write(reg.ID, 0)
@@ -403,7 +404,7 @@ def test_exact_latency_read_is_refused(beams, extra_samples):
 # ----------------------------------------------------------------------------
 
 def test_register_map_of_each_revision():
-    first = reg.RegisterFile(8)
+    first = reg.RegisterFile(8, revision=1)
     first.write(reg.BEAM_ENABLE, 0x0F)
     assert first.read(reg.ID) == 0x5052_4401 and first.read(reg.BEAM_ENABLE) == 0
     assert first.enabled(7)
@@ -449,7 +450,7 @@ def test_disabled_period_is_discarded_while_others_run():
 
 
 def test_revision_1_ignores_the_enable():
-    for _, outcome in block.play(enable_scenario("first", 0xFD)):
+    for _, outcome in block.play(enable_scenario("first", 0xFD), revision=1):
         assert [beam for beam, _, _ in outcome.searches] == [1, 2]
 
 
@@ -578,7 +579,7 @@ def test_race_free_file(race_outcomes):
 def test_vectors_are_current(tmp_path):
     for name, build in gen_cases.RUNS.items():
         run = build()
-        outcome = dict(block.play(run))[block.NOMINAL]
+        outcome = dict(block.play(run, revision=1))[block.NOMINAL]
         gen_cases.write_run(run, outcome, tmp_path / name)
         for path in sorted((tmp_path / name).iterdir()):
             committed = ROOT_FOLDER / "tests" / "cases" / name / path.name
