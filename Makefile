@@ -141,4 +141,3 @@ clean-flow:
 include flow/backend.mk
 include flow/checks.mk
 include flow/handoff.mk
-include eco/eco.mk

@@ -39,7 +39,7 @@ close-3, built by the ECO scripts of commit c66d59a and the repair round of
 commit e23d0e5, which also holds the 1.2 views and recorded figures, and
 signed off by ``make eco-signoff SIGNOFF_FLAGS=--record`` and by the release
 run in ``runs/release.rst``. CI passed on commit 60cd677 (8 checks, 944 s).
-Tag v1.2.
+Release commit 9b63b18.
 
 Open or known:
 
@@ -78,7 +78,7 @@ Changes against 1.0:
 
 Run and commit: run close-3 (``runs/close3.rst``), signed off by ``make
 signoff SIGNOFF_FLAGS=--record`` on a fresh clone (SIGNOFF PASS, 30 checks)
-and by the release run in ``runs/release.rst``. Tag v1.1.
+and by the release run in ``runs/release.rst``. Release commit 35a4977.
 
 Open or known:
 
@@ -99,13 +99,13 @@ netlist, Liberty timing models at the slow and fast corners, SPEF at the slow
 (max RC) and fast (min RC) corners and the SDC of the func and shift modes,
 all built by ``make handoff`` from the database of run close-2. The LEF and the
 Liberty models are committed under ``views/``; the other views are rebuilt
-from the tagged commit and checked against the checksums in
+from the release commit and checked against the checksums in
 ``runs/release.rst``. ``doc/integration.rst`` gives the pins, supplies,
 clocks, port timing, resets, scan, power and IR drop.
 
 Run and commit: run close-2 (``runs/close2.rst``), signed off by a whole
 ``signoff run`` that ended SIGNOFF PASS with 30 checks, and by the release run
-in ``runs/release.rst``. Tag v1.0.
+in ``runs/release.rst``. Release commit a4bbfb6.
 
 Open or known:
 
@@ -116,4 +116,4 @@ Open or known:
 - The RTL comparison rests 263 of 28,757 compare points on random runs.
 - The timing models carry no derate and the reset pins no removal figure.
 - The layout was built from an empty build folder, not from a fresh clone of
-  the tagged commit; its stage inputs equal the tagged commit's.
+  the release commit; its stage inputs equal the release commit's.

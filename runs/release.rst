@@ -20,7 +20,7 @@ SIGNOFF_FLAGS=--record`` on the same build had ended SIGNOFF PASS and written
 its figures to ``runs/signoff.csv``. The two runs shared the machine and ran
 side by side, and the release run's record check read the figures that the
 recording run had written. The project files that build and judge the block
-are those of the commit that the tag v1.2 carries.
+are those of release commit 9b63b18.
 
 1.2 Verdict
 -----------
@@ -68,8 +68,8 @@ The release run is ``signoff run signoff/vence_prd.toml --release`` on the
 database of run close-3 (``runs/close3.rst``), built from a fresh clone, after
 ``make signoff SIGNOFF_FLAGS=--record`` on the same clone had ended SIGNOFF
 PASS with figures equal to those in ``runs/signoff.csv``. The project files
-that build the block and judge it were those of commit 8b3baa9, which the tag
-v1.1 carries unchanged.
+that build the block and judge it were those of commit 8b3baa9, which release
+commit 35a4977 carries unchanged.
 
 2.2 Verdict
 -----------
@@ -117,9 +117,9 @@ database of run close-2 (``build/flow/7_eco.odb`` and its GDS), after
 PASS and its figures had been committed in ``runs/signoff.csv``. The project
 files that build the block and judge it (RTL, flow, constraints, sign-off
 configuration, views and ``runs/signoff.csv``) were those of commit e1ea229,
-which the tag v1.0 carries unchanged. The layout was built from an empty build
-folder as ``runs/close2.rst`` describes; it was not built again from a fresh
-clone of the release commit.
+which release commit a4bbfb6 carries unchanged. The layout was built from
+an empty build folder as ``runs/close2.rst`` describes; it was not built
+again from a fresh clone of the release commit.
 
 3.2 Verdict
 -----------

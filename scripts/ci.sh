@@ -23,15 +23,11 @@ result() {
 
 # Function checks in the background
 # lock, design, bench, coverage and mutants need only the sources, and run
-# beside the flow to keep CI near 20 minutes. The release 1.2 checks on the
-# patched copy follow those of 1.1 instead of running beside them, so that
-# the function checks never take more than their 8 threads from the flow.
-rm -f build/ci/function.status build/ci/eco-function.status
+# beside the flow to keep CI near 20 minutes.
+rm -f build/ci/function.status
 {
     make function > build/ci/function.log 2>&1
     echo $? > build/ci/function.status
-    make eco-function > build/ci/eco-function.log 2>&1
-    echo $? > build/ci/eco-function.status
 } &
 function_pid=$!
 
@@ -57,7 +53,7 @@ grep -q "^SIGNOFF PARTIAL" build/ci/early.log || status=1
 result early $status
 
 wait $function_pid
-for check in function eco-function; do
+for check in function; do
     status=$(cat "build/ci/$check.status" 2>/dev/null || echo 1)
     grep -q "^SIGNOFF PARTIAL" "build/ci/$check.log" || status=1
     result "$check" "$status"

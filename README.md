@@ -16,29 +16,28 @@ covers no terminals.
 
 ## Releases
 
-| Release | Block | Run | Tag | Built by |
-|---|---|---|---|---|
-| 1.0 | the signed-off block | close-2 | `v1.0` | `make signoff` |
-| 1.1 | 1.0 rebuilt from a fresh clone, with exact LATENCY tests | close-3 | `v1.1` | `make signoff` |
-| 1.2 | 1.1 with BEAM_ENABLE, a functional ECO on the 1.1 final database | eco-1 | `v1.2` | `make eco-signoff` |
+Each release is built from its release commit. A checkout carries no tags,
+so the table names the commits.
 
-`make signoff` builds release 1.1 from a clean checkout (synthesis to the
-ECO rounds and GDS, hand-off views) and signs it off with
-`signoff/vence_prd.toml`; its RTL, testbench, flow and configuration are
-those of 1.1. `make eco-signoff` builds 1.2 from the 1.1 final database that
-`make signoff` leaves in `build/flow/`: it applies the patches in `eco/` to a
-copy of the RTL and testbench, synthesizes that copy as the reference for
-the equivalence checks, patches, places and routes the netlist change, runs
-one repair round on the new and touched nets, builds the 1.2 views and signs
-off with `signoff/vence_prd_eco.toml`, which includes the same locked limits
-and freezes the 1.1 layout. The 1.1 views are rebuilt from tag `v1.1`.
+| Release | Block | Run | Commit | Rebuilt by |
+|---|---|---|---|---|
+| 1.0 | the signed-off block | close-2 | a4bbfb6 | `git checkout a4bbfb6`, then `make signoff` |
+| 1.1 | 1.0 rebuilt from a fresh clone, with exact LATENCY tests | close-3 | 35a4977 | `git checkout 35a4977`, then `make signoff` |
+| 1.2 | 1.1 with BEAM_ENABLE, a functional ECO on the 1.1 final database | eco-1 | 9b63b18 | `git checkout 9b63b18`, then `make signoff` (1.1) and `make eco-signoff` |
+
+Main holds release 1.3 in progress: a new implementation of the 1.2
+function from RTL, for lower power on the workload, with a data slew limit
+and spare cells in the base layers. Its RTL starts from that of 1.2 (the 1.1
+RTL with the 1.2 patch applied), and its testbench and vectors are those
+that signed off 1.2. `make signoff` on main builds and signs off the current
+RTL with `signoff/vence_prd.toml`.
 
 ## Targets and results
 
 The table gives the specification's targets against the figures of release
 1.2, from run eco-1 and its sign-off, with those of 1.1 (run close-3) where
-they differ. Runs are listed in `runs/index.rst`. `make eco-signoff
-SIGNOFF_FLAGS=--record` on the eco-1 database ends SIGNOFF PASS (31 checks,
+they differ. Runs are listed in `runs/index.rst`. At commit 9b63b18, `make
+eco-signoff SIGNOFF_FLAGS=--record` on the eco-1 database ends SIGNOFF PASS (31 checks,
 record written), and the release run (`--release`) ends SIGNOFF PASS with 32
 checks. `make signoff`, run again on the 1.1 build after the ECO had landed,
 ends SIGNOFF PASS with 31 checks and the close-3 figures
@@ -73,7 +72,8 @@ ends SIGNOFF PASS with 31 checks and the close-3 figures
 ## Status
 
 Release 1.2 is signed off. The change was made as a functional ECO on the
-final database of 1.1 (`runs/eco1.rst`). `eco/find_nets.py` finds the nets
+final database of 1.1 (`runs/eco1.rst`). At commit 9b63b18,
+`eco/find_nets.py` finds the nets
 that the patch reuses by query, among them the period start compare, which
 has no net of its own in the synthesized netlist and is found by random
 simulation. `eco/patch.tcl` adds 86 cells beside their connections with every
@@ -85,10 +85,9 @@ patched copy's testbench has twelve runs, four of them for the enable,
 including the write near a period start whose whole period may follow
 either value.
 
-Release 1.1 is unchanged: its RTL, testbench, flow, sign-off configuration
-and views are those of tag `v1.1`, and `make signoff` still builds and signs
-it off. Run close-3 built it from a fresh clone with every stage report equal
-to that of close-2 (`runs/close3.rst`).
+Releases 1.1 and 1.2 are rebuilt from their release commits (table
+above). Run close-3 built 1.1 from a fresh clone with every stage report
+equal to that of close-2 (`runs/close3.rst`).
 
 Known and open (release notes, test plan):
 
@@ -119,8 +118,8 @@ read from `$PDK_ROOT` and the OpenROAD flow scripts' platform files from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, lane check, unit testbench, testbench, coverage and mutants of 1.1 and of the 1.2 copy, the flow through placement, floorplan check and early sign-off |
-| `make vectors` | regenerates `tests/cases/` from the model (1.1 cases, and the revision 2 cases in `tests/cases/eco/`) |
+| `make ci` | the test command: model tests, lane check, unit testbench, testbench, coverage and mutants, the flow through placement, floorplan check and early sign-off |
+| `make vectors` | regenerates `tests/cases/` from the model (the revision 2 cases in `tests/cases/eco/`, which the testbench reads, and the 1.1 cases) |
 | `make unit-bench` | runs the sequencer's unit testbench on the RTL and on the mutants listed in `tests/cases/sequencer_mutants.txt` |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving its database in `build/flow/` |
 | `make signoff` | rebuilds the block to GDS through the repair and electrical ECO rounds, builds the hand-off views and runs `signoff` and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` passes through) |
@@ -128,11 +127,6 @@ read from `$PDK_ROOT` and the OpenROAD flow scripts' platform files from
 | `make handoff` | builds the hand-off views from the final database into `build/handoff/`: GDS, LEF, netlist, SPEF at slow and fast, Liberty at slow and fast, SDC by mode |
 | `make check-views` | compares the committed views with the database and with flat timing, and the netlist and SPEF with sign-off's |
 | `make update-views` | copies the built LEF and Liberty models into `views/` |
-| `make eco-function` | release 1.2 testbench, coverage and mutants on the patched copy (in CI) |
-| `make eco` | builds the release 1.2 database in `build/eco/flow/` from the 1.1 final database: patch, route, repair, GDS |
-| `make eco-signoff` | builds the 1.2 database and views and runs `signoff` with `signoff/vence_prd_eco.toml` and the project's own checks on it (`SIGNOFF_FLAGS` as for `make signoff`) |
-| `make eco-handoff`, `make eco-update-views` | builds the 1.2 views into `build/eco/handoff/` and copies LEF and Liberty to `views/1.2/` |
-| `make -f eco/views.mk eco-check-views` | the view checks for 1.2, with the reset arcs and the abstract compared with 1.1's |
 
 ## Contents
 
@@ -144,7 +138,7 @@ read from `$PDK_ROOT` and the OpenROAD flow scripts' platform files from
 | `tests/` | model tests and the generated vectors (`tests/cases/`) |
 | `flow/` | Tcl flow by stage, constraints by mode (`flow/sdc/`) |
 | `scripts/` | the project's own checks |
-| `eco/` | release 1.2: RTL and testbench patches, the patched copy's design file, the ECO and view scripts |
+| `eco/` | view scripts of release 1.2 (reset arcs, derate table) |
 | `signoff/` | sign-off configurations of 1.1 and 1.2, locked limits and open items |
 | `doc/` | specification, interface specification, integration notes, design review, test plan, release notes |
 | `runs/` | table of runs and their records |
