@@ -110,7 +110,7 @@ flow-ci: place check-floorplan early
 # Function and project checks
 # ----------------------------------------------------------------------------
 
-.PHONY: model-test check-lanes unit-bench function ci
+.PHONY: model-test check-lanes unit-bench compare-rtl function ci
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -120,6 +120,11 @@ unit-bench:
 
 check-lanes:
 	scripts/check_lanes.sh
+
+# Every output port against the 1.2 RTL in every cycle of the twelve runs
+compare-rtl:
+	python3 scripts/compare_rtl.py
+	python3 -m pytest -q tests/test_compare_rtl.py
 
 vectors:
 	python3 -m model.gen_cases

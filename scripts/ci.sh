@@ -40,6 +40,9 @@ result check-lanes $?
 make unit-bench > build/ci/unit-bench.log 2>&1
 result unit-bench $?
 
+make compare-rtl > build/ci/compare-rtl.log 2>&1
+result compare-rtl $?
+
 # Flow through placement, floorplan check and early sign-off
 make place > build/ci/place.log 2>&1
 result place $?
