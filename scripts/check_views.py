@@ -65,7 +65,7 @@ def read_lef(path):
         elif words[0] == "CLASS" and section is None:
             macro["class"] = words[1]
         elif words[0] == "PIN":
-            pin = {"direction": None, "use": None, "shapes": set()}
+            pin = {"direction": None, "use": None, "shapes": set(), "count": 0}
             macro["pins"][words[1]] = pin
             section = "pin"
         elif words[0] == "OBS":
@@ -84,8 +84,12 @@ def read_lef(path):
             rect = tuple(round(float(value), 3) for value in words[1:5])
             if section == "pin":
                 pin["shapes"].add((layer, rect))
+                pin["count"] += 1
             elif section == "obs":
                 macro["obs"].setdefault(layer, []).append(rect)
+        elif words[0] in ("POLYGON", "PATH", "VIA") and section == "pin":
+            pin["shapes"].add((layer, words[0], tuple(words[1:])))
+            pin["count"] += 1
     return macro
 
 
@@ -183,6 +187,51 @@ def check_lef(arguments):
         check(f"{layer} covered apart from its pins",
               abs(covered - open_area) < 1e-3 * die_area and clash == 0 and not outside,
               f"{covered:.1f} of {open_area:.1f} um2, {clash:.3f} um2 over pins, {len(outside)} outside the die")
+
+
+# ----------------------------------------------------------------------------
+# LEF abstract against the previous release's
+# ----------------------------------------------------------------------------
+
+def check_abstract(arguments):
+    built = read_lef(arguments.lef)
+    base = read_lef(arguments.base)
+    print(f"{arguments.lef} against {arguments.base}")
+
+    # Outline
+    for key in ("name", "class", "origin", "size"):
+        check(f"macro {key}", built.get(key) == base.get(key), f"{built.get(key)} against {base.get(key)}")
+
+    # Pins
+    missing = sorted(set(base["pins"]) - set(built["pins"]))
+    extra = sorted(set(built["pins"]) - set(base["pins"]))
+    check("pin names", bool(base["pins"]) and not missing and not extra,
+          f"{len(built['pins'])} against {len(base['pins'])} pins"
+          + (f", missing {missing[:5]}" if missing else "") + (f", extra {extra[:5]}" if extra else ""))
+    common = sorted(set(base["pins"]) & set(built["pins"]))
+    for field in ("direction", "use"):
+        differ = [name for name in common if built["pins"][name][field] != base["pins"][name][field]]
+        check(f"pin {field}s", not differ,
+              f"{len(differ)} differ, e.g. {differ[0]} {built['pins'][differ[0]][field]} against "
+              f"{base['pins'][differ[0]][field]}" if differ else f"{len(common)} pins")
+    differ = [name for name in common if built["pins"][name]["shapes"] != base["pins"][name]["shapes"]
+              or built["pins"][name]["count"] != base["pins"][name]["count"]]
+    shapes = sum(base["pins"][name]["count"] for name in common)
+    detail = f"{shapes} shapes on {len(common)} pins"
+    if differ:
+        name = differ[0]
+        ours = sorted(built["pins"][name]["shapes"] - base["pins"][name]["shapes"], key=str)
+        theirs = sorted(base["pins"][name]["shapes"] - built["pins"][name]["shapes"], key=str)
+        detail = f"{len(differ)} pins differ {differ[:5]}, e.g. {name} has {ours[:2]} in place of {theirs[:2]}"
+    check("pin shapes, layer and rectangle", not differ, detail)
+
+    # Obstructions are reported only
+    for layer in sorted(set(built["obs"]) | set(base["obs"])):
+        figures = []
+        for macro in (built, base):
+            rects = macro["obs"].get(layer, [])
+            figures.append(f"{len(rects)} rectangles, {sum(area(rect) for rect in rects):.1f} um2")
+        print(f"NOTE obstructions on {layer}: {figures[0]}, against {figures[1]}")
 
 
 # ----------------------------------------------------------------------------
@@ -307,6 +356,10 @@ lef = commands.add_parser("lef")
 lef.add_argument("--odb", required=True)
 lef.add_argument("--lef", required=True)
 
+abstract = commands.add_parser("abstract")
+abstract.add_argument("--lef", required=True)
+abstract.add_argument("--base", required=True, help="the previous release's abstract")
+
 liberty = commands.add_parser("liberty")
 liberty.add_argument("--odb", required=True)
 liberty.add_argument("--lib", required=True, help="path with CORNER in place of the corner")
@@ -324,7 +377,7 @@ netlist.add_argument("--corners", nargs="+", default=["slow", "fast"])
 
 arguments = parser.parse_args([a for a in sys.argv[1:] if a != "--"])
 try:
-    {"lef": check_lef, "liberty": check_liberty, "netlist": check_netlist}[arguments.command](arguments)
+    {"lef": check_lef, "abstract": check_abstract, "liberty": check_liberty, "netlist": check_netlist}[arguments.command](arguments)
 except Exception as error:
     check(f"{arguments.command} check ran", False, f"{type(error).__name__}: {error}")
 finish()

@@ -138,8 +138,7 @@ read from `$PDK_ROOT` and the OpenROAD flow scripts' platform files from
 | `tests/` | model tests and the generated vectors (`tests/cases/`) |
 | `flow/` | Tcl flow by stage, constraints by mode (`flow/sdc/`) |
 | `scripts/` | the project's own checks |
-| `eco/` | view scripts of release 1.2 (reset arcs, derate table) |
 | `signoff/` | sign-off configurations of 1.1 and 1.2, locked limits and open items |
 | `doc/` | specification, interface specification, integration notes, design review, test plan, release notes |
 | `runs/` | table of runs and their records |
-| `views/` | LEF abstract and Liberty models for integration: 1.1 by `make handoff`, 1.2 in `views/1.2/` by `make eco-handoff` |
+| `views/` | LEF abstract and Liberty models for integration: 1.1 in `views/`, 1.2 in `views/1.2/`, each built by its release commit |
