@@ -85,8 +85,12 @@ module prd_cordic_rotate (
     assign sample_q = flip ? -wide_q : wide_q;
     assign start    = {sample_i[8], sample_i, 6'd0, sample_q[8], sample_q, 6'd0, in_angle[14], in_angle[14:0]};
 
+    // Each stage loads only with a valid sample, so the micro-rotations hold
+    // their inputs during the repetition pass and between chirp passes.
     always_ff @(posedge clk) begin
-        stage_q[0] <= start;
+        if (in_valid) begin
+            stage_q[0] <= start;
+        end
     end
 
     // Micro-rotations, one per stage
@@ -96,7 +100,9 @@ module prd_cordic_rotate (
         assign result = turn(stage_q[k], k);
 
         always_ff @(posedge clk) begin
-            stage_q[k+1] <= result;
+            if (valid_q[k]) begin
+                stage_q[k+1] <= result;
+            end
         end
     end
 

@@ -121,12 +121,17 @@ module prd_cordic_vector (
 
     // Data
     // Each normalization cycle shifts both values by one bit, which gives
-    // the same result as one shift by the final amount (at most ten).
+    // the same result as one shift by the final amount (at most ten). The
+    // inputs are taken only with a request, so the micro-rotation logic
+    // stays still while the accumulators run. z_q drives the report's
+    // angle until the report is taken, so it gets no such enable.
     always_ff @(posedge clk) begin
         case (state_q)
             IDLE: begin
-                x_q <= in_x;
-                y_q <= in_y;
+                if (in_valid) begin
+                    x_q <= in_x;
+                    y_q <= in_y;
+                end
             end
             NORMALIZE: begin
                 if (!fits) begin

@@ -336,25 +336,47 @@ module prd_correlator #(
     assign magnitude_im = second_root ? hold_im : acc_im[0];
 
     // Absolute values
+    // The magnitude stages load only in the two cycles of a pass that carry
+    // a sum, because their values are used only under abs_valid and
+    // mag_valid.
+    logic        abs_load;
+    logic        abs_clk;
     logic        abs_valid;
     logic        abs_root;
     logic        abs_lag2;
     logic [23:0] abs_re;
     logic [23:0] abs_im;
 
-    always_ff @(posedge datapath_clk) begin
+    assign abs_load = pass_done || second_root;
+
+    prd_clock_gate u_abs_gate (
+        .clk         (clk),
+        .enable      (abs_load),
+        .test_enable (scan_en),
+        .gated_clk   (abs_clk)
+    );
+
+    always_ff @(posedge abs_clk) begin
         abs_re <= magnitude_re[23] ? -magnitude_re : magnitude_re;
         abs_im <= magnitude_im[23] ? -magnitude_im : magnitude_im;
     end
 
     // Max plus half min
     // Both sums are formed while the comparison settles.
+    logic        mag_clk;
     logic        mag_valid;
     logic        mag_root;
     logic        mag_lag2;
     logic [23:0] mag;
 
-    always_ff @(posedge datapath_clk) begin
+    prd_clock_gate u_mag_gate (
+        .clk         (clk),
+        .enable      (abs_valid),
+        .test_enable (scan_en),
+        .gated_clk   (mag_clk)
+    );
+
+    always_ff @(posedge mag_clk) begin
         mag <= (abs_re >= abs_im) ? abs_re + (abs_im >> 1) : abs_im + (abs_re >> 1);
     end
 
@@ -368,7 +390,7 @@ module prd_correlator #(
             mag_root  <= 1'b0;
             mag_lag2  <= 1'b0;
         end else begin
-            abs_valid <= pass_done || second_root;
+            abs_valid <= abs_load;
             abs_root  <= second_root;
             abs_lag2  <= second_root ? second_lag2 : pass_lag2;
             mag_valid <= abs_valid;

@@ -6,6 +6,7 @@
 module prd_report_queue (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        report_valid,
     output logic        report_ready,
     input  logic [63:0] report_data,
@@ -57,17 +58,41 @@ module prd_report_queue (
     assign level_next = level_q + {3'd0, push} - {3'd0, pop};
     assign incoming   = {report_last, report_data};
 
-    // Occupancy
+    // Head valid
+    // It drives rep_valid, so it stays on the free-running clock.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            head_valid_q    <= 1'b0;
+            head_valid_q <= 1'b0;
+        end else begin
+            head_valid_q <= (head_valid_q && !pop) || from_store || from_input;
+        end
+    end
+
+    // Idle gate
+    // With no report offered, none waiting and the store empty, no count or
+    // pointer can change. The gate is open during reset for a reset held
+    // from power-up.
+    logic queue_active;
+    logic queue_clk;
+
+    assign queue_active = report_valid || head_valid_q || (stored_q != 3'd0) || !rst_n;
+
+    prd_clock_gate u_queue_gate (
+        .clk         (clk),
+        .enable      (queue_active),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+    );
+
+    // Occupancy
+    always_ff @(posedge queue_clk or negedge rst_n) begin
+        if (!rst_n) begin
             write_pointer_q <= 3'd0;
             read_pointer_q  <= 3'd0;
             stored_q        <= 3'd0;
             level_q         <= 4'd0;
             report_ready    <= 1'b1;
         end else begin
-            head_valid_q <= (head_valid_q && !pop) || from_store || from_input;
             stored_q     <= stored_q + {2'd0, to_store} - {2'd0, from_store};
             level_q      <= level_next;
             report_ready <= (level_next != 4'(DEPTH));

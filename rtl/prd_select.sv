@@ -53,11 +53,42 @@ module prd_select (
     assign begin_search = pending && !collecting && !work_full;
     assign move         = (search_done || work_full) && !cand_valid;
 
-    // Slot states and counts
+    // Pending search
+    // take settles late in the cycle, after the sequencer's start, so these
+    // two stay on the free-running clock and off the idle gate's enable.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending        <= 1'b0;
-            pending_beam   <= '0;
+            pending      <= 1'b0;
+            pending_beam <= '0;
+        end else begin
+            pending <= take || (pending && !begin_search);
+
+            if (take) begin
+                pending_beam <= beam;
+            end
+        end
+    end
+
+    // Idle gate
+    // Between the results of a search none of the slot registers below can
+    // change, so their clock stops. It is open during reset, as in the
+    // refinement, so that a reset held from power-up clears them.
+    logic control_load;
+    logic control_clk;
+
+    assign control_load = pending || result_valid || search_done || work_full || cand_valid
+                       || (multiply_count != '0) || !rst_n;
+
+    prd_clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_load),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
+    // Slot states and counts
+    always_ff @(posedge control_clk or negedge rst_n) begin
+        if (!rst_n) begin
             collecting     <= 1'b0;
             work_full      <= 1'b0;
             work_beam      <= '0;
@@ -67,14 +98,9 @@ module prd_select (
             cand_beam      <= '0;
             cand_count     <= '0;
         end else begin
-            pending    <= take || (pending && !begin_search);
             collecting <= begin_search || (collecting && !search_done);
             work_full  <= (search_done || work_full) && cand_valid;
             cand_valid <= move || (cand_valid && !cand_ready);
-
-            if (take) begin
-                pending_beam <= beam;
-            end
 
             if (begin_search) begin
                 work_beam      <= pending_beam;

@@ -387,6 +387,7 @@ module vence_prd #(
     prd_report_queue u_report_queue (
         .clk          (clk_dsp),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .report_valid (report_valid),
         .report_ready (report_ready),
         .report_data  (report_data),
