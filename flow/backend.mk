@@ -28,7 +28,14 @@ define run_stage
 endef
 endif
 
-.PHONY: FORCE cts route finish final eco signoff
+.PHONY: FORCE cts check-spares route finish final eco signoff
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The floorplan stage places the spare groups.
+$(BUILD)/floorplan.stamp: flow/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -43,6 +50,12 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp $(BUILD)/3_place.odb
 	$(call run_stage,4_cts,$(OPENROAD) flow/clock.tcl)
 
 cts: $(BUILD)/4_cts.odb
+
+# Spare groups against their floorplan places, and the leaves beside them
+SPARES_ODB ?= $(BUILD)/4_cts.odb
+
+check-spares: $(SPARES_ODB) $(BUILD)/2_floorplan.odb
+	openroad -threads $(THREADS) -python -no_init -exit scripts/check_spares.py $(SPARES_ODB) --reference $(BUILD)/2_floorplan.odb
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -12,7 +12,7 @@ SIGNOFF_OUT  ?= build/signoff/full
 TECH_LEF     ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 NETLIST      := $(CHECKS)/$(basename $(notdir $(FINAL_ODB))).v
 
-.PHONY: own-checks scan-shift xcheck check-current check-targets
+.PHONY: own-checks scan-shift xcheck check-current check-targets check-spares-final
 
 # ----------------------------------------------------------------------------
 # Netlist of the final database
@@ -42,10 +42,14 @@ check-current: $(FINAL_ODB)
 check-targets: $(NETLIST)
 	python3 scripts/check_targets.py --netlist $< --grt-log $(GRT_LOG)
 
+# Spare groups in the final database against their floorplan places
+check-spares-final: $(FINAL_ODB)
+	openroad -threads $(THREADS) -python -no_init -exit scripts/check_spares.py $< --reference $(BUILD)/2_floorplan.odb
+
 # Every check runs, and the target fails at the end if any of them failed
 own-checks:
 	@failed=""; \
-	for check in xcheck scan-shift check-current check-targets; do \
+	for check in xcheck scan-shift check-current check-targets check-spares-final; do \
 	    $(MAKE) --no-print-directory -f flow/checks.mk $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \

@@ -39,19 +39,68 @@ foreach inst [$block getInsts] {
 }
 
 # The kit's fanout limit of 8 holds on clock nets too, so register leaves
-# and clock gate clusters take at most eight sinks, and long runs are
-# buffered every 100 um.
+# and clock gate clusters take at most eight sinks. The tree builder uses
+# its root buffer for the top levels of every gated tree, not only at the
+# clock port: with buf_16 there, 1,378 buf_16 stood in the tree of run
+# eco-1, 948 of them driving leaves of four to six registers. buf_8 serves
+# as root and trunk, and leaves take buf_4. Long runs are buffered every
+# 200 um, which buf_8 drives within the clock-pin slew target. Clusters of
+# 80 um fill more leaves to eight registers than 50 um did.
 clock_tree_synthesis \
-    -root_buf                      sg13g2_buf_16 \
+    -root_buf                      sg13g2_buf_8 \
+    -tree_buf                      sg13g2_buf_8 \
+    -sink_clustering_buffer        sg13g2_buf_4 \
     -buf_list                      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable \
     -sink_clustering_size          8 \
-    -sink_clustering_max_diameter  50 \
+    -sink_clustering_max_diameter  80 \
     -macro_clustering_size         8 \
     -macro_clustering_max_diameter 150 \
-    -distance_between_buffers      100 \
+    -distance_between_buffers      200 \
     -apply_ndr                     none \
     -repair_clock_nets
+
+# Tree nets over the fanout limit
+# With 200 um between buffers the tree builder left three report queue
+# roots driving 16 buffers each. Such a driver gets copies beside it on its
+# own input, each taking up to eight of its loads in order along x, so that
+# every branch keeps its depth and its place.
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= 8 || [llength $drivers] != 1} continue
+    set driver [[lindex $drivers 0] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        puts "Clock net [$net getName]: [llength $loads] loads behind [$driver getName], left as built"
+        continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    for {set g 1} {$g < $groups} {incr g} {
+        set group  [lrange $loads [expr {$g * [llength $loads] / $groups}] [expr {($g + 1) * [llength $loads] / $groups - 1}]]
+        set copy   [odb::dbInst_create $block [$driver getMaster] clock_fanout_$split_count]
+        set output [odb::dbNet_create $block clock_fanout_$split_count]
+        $output setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm X] connect $output
+        foreach load $group {
+            [lindex $load 2] disconnect
+            [lindex $load 2] connect $output
+        }
+        $copy setLocation {*}[$driver getLocation]
+        $copy setPlacementStatus PLACED
+        incr split_count
+    }
+}
+puts "Tree drivers copied for the fanout limit: $split_count"
 
 # Sinks on upper tree nets
 # The tree builder hangs a few registers directly on upper nets of the
@@ -59,9 +108,9 @@ clock_tree_synthesis \
 # the 150 ps limit at typical, on nets of 740 to 930 um half-perimeter
 # driven by buf_8, the only misses among 8,775 clock pins. Where a tree net
 # that drives further tree cells also drives sinks and is longer than a
-# leaf cluster can reach (300 um of half-perimeter, against the 50 um
+# leaf cluster can reach (300 um of half-perimeter, against the 80 um
 # cluster diameter), its sinks get leaf buffers of their own, one for each
-# group of sinks within the cluster diameter, placed at the group's centre,
+# group of sinks within 50 um, placed at the group's centre,
 # so that no clock pin hangs on a long upper net. Sinks of one such net lie
 # far apart: a single buffer at their common centre left three of them at
 # 204 to 208 ps at the slow corner of the global-route estimate. Tree
@@ -136,6 +185,145 @@ foreach net [$block getNets] {
     }
 }
 puts "Leaf buffers for sinks on upper tree nets: $leaf_count"
+
+# ----------------------------------------------------------------------------
+# Leaves beside the spare groups
+# ----------------------------------------------------------------------------
+
+# The leaf nearest each spare group keeps at most seven loads, so that a
+# metal-only change can hook a spare flop or the group's spare buffer onto
+# it within the fanout limit of 8. A full leaf hands its sink farthest
+# from the buffer to the nearest leaf of the same clock and tree depth with
+# at most six loads. Where no such leaf lies within 150 um, a copy of the
+# buffer on the same input takes the farther half of the sinks.
+set spare_leaf_loads 7
+set spare_reach      150.0
+
+proc leaf_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc leaf_loads {inst} {
+    set net [[$inst findITerm X] getNet]
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# Clock buffers that drive register clock pins, with the net above their
+# buffers and their depth below it
+set leaves {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+        [string match spare_* $name] || [string match sram_clock_* $name]} continue
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set registers 0
+    foreach iterm [leaf_loads $inst] {
+        if {[[[$iterm getInst] getMaster] isSequential]} {
+            incr registers
+        }
+    }
+    if {$registers == 0} continue
+    set depth 0
+    set root [[$inst findITerm A] getNet]
+    while {$depth < 64} {
+        set drivers [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $drivers] != 1 || ![string match sg13g2_buf_* [[[[lindex $drivers 0] getInst] getMaster] getName]]} break
+        set root [[[[lindex $drivers 0] getInst] findITerm A] getNet]
+        incr depth
+    }
+    dict set leaves $name [list $inst [$root getName] $depth]
+}
+
+set spare_centers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+)_} [$inst getName] -> group]} {
+        dict lappend spare_centers $group [leaf_center $inst]
+    }
+}
+
+set moved_sinks  0
+set split_leaves 0
+dict for {group points} $spare_centers {
+    set group_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set group_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set nearest ""
+    set best -1
+    dict for {name leaf} $leaves {
+        lassign [leaf_center [lindex $leaf 0]] x y
+        set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+        if {$best < 0 || $distance < $best} {
+            set nearest $name
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "no clock leaf found for $group"
+    }
+    lassign [dict get $leaves $nearest] leaf root depth
+    lassign [leaf_center $leaf] leaf_x leaf_y
+
+    while {[llength [leaf_loads $leaf]] > $spare_leaf_loads} {
+        set farthest ""
+        set far -1
+        foreach iterm [leaf_loads $leaf] {
+            if {![[[$iterm getInst] getMaster] isSequential]} continue
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$distance > $far} {
+                set farthest $iterm
+                set far $distance
+            }
+        }
+        if {$farthest eq ""} {
+            error "leaf $nearest beside $group drives no register to hand over"
+        }
+        lassign [$farthest getAvgXY] found sink_x sink_y
+        set target ""
+        set reach [expr {$spare_reach * 1000}]
+        dict for {name other} $leaves {
+            if {$name eq $nearest || [lindex $other 1] ne $root || [lindex $other 2] != $depth} continue
+            if {[llength [leaf_loads [lindex $other 0]]] >= $spare_leaf_loads} continue
+            lassign [leaf_center [lindex $other 0]] x y
+            set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+            if {$distance < $reach} {
+                set target [lindex $other 0]
+                set reach $distance
+            }
+        }
+        if {$target ne ""} {
+            $farthest disconnect
+            $farthest connect [[$target findITerm X] getNet]
+            incr moved_sinks
+            continue
+        }
+
+        # No neighbour with room: split the leaf
+        set sinks {}
+        foreach iterm [leaf_loads $leaf] {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] $x $y $iterm]
+        }
+        set sinks [lrange [lsort -real -decreasing -index 0 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
+        set copy   [odb::dbInst_create $block [$leaf getMaster] clock_split_$split_leaves]
+        set output [odb::dbNet_create $block clock_split_$split_leaves]
+        $output setSigType CLOCK
+        [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+        [$copy findITerm X] connect $output
+        foreach sink $sinks {
+            [lindex $sink 3] disconnect
+            [lindex $sink 3] connect $output
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double([llength $sinks]))}]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        dict set leaves [$copy getName] [list $copy $root $depth]
+        incr split_leaves
+    }
+}
+puts "Leaves beside spare groups: $moved_sinks sinks moved, $split_leaves leaves split"
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -139,4 +139,10 @@ source flow/scan.tcl
 
 source flow/pdn.tcl
 
+# Spare cells
+# The groups are fixed here, beside the macros and the grid, so that the
+# placer works around them and every later stage keeps their places. Scan
+# replacement and its test enables are done by now and leave them as built.
+source flow/spares.tcl
+
 write_db $build/2_floorplan.odb

@@ -127,13 +127,15 @@ write_db $build/3_2_stitched.odb
 # is split into groups of loads taken in order along 40 um bands, with a
 # tie cell of its own at the middle of each group. A group holds eight cell
 # pins or four SRAM pins, since the SRAM inputs allow only 0.38 ns of slew.
-# Ties that lost their last load to the scan outputs go.
+# Ties that lost their last load to the scan outputs go. The spares keep
+# their own ties.
 set tie_ports   [dict create {*}$tie_high {*}$tie_low]
 set band        [expr {40 * 1000}]
 set group_limit [dict create 0 8 1 4]
 
 set ties {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[dict exists $tie_ports [[$inst getMaster] getName]]} {
         lappend ties $inst
     }

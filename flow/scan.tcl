@@ -22,6 +22,7 @@ if {$scan_step eq "replace"} {
     foreach inst [$block getInsts] {
         set enable [$inst findITerm SCE]
         if {$enable eq "NULL" || [$enable getNet] eq $scan_enable} continue
+        if {[string match spare_* [$inst getName]]} continue
         $enable disconnect
         $enable connect $scan_enable
     }
@@ -97,6 +98,8 @@ proc free_south_x {x} {
 
 # Chains
 # clk_dsp has sixteen chains over sixteen strips from the west, cfg_clk one.
+# Spare flops stay out of every chain, with their scan pins tied, until a
+# metal-only change uses them.
 set max_length 700
 set band       [expr {40 * 1000}]
 set chain_plan {clk_dsp {0 16} cfg_clk {16 1}}
@@ -106,7 +109,7 @@ dict for {clock plan} $chain_plan {
     set flops {}
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
         set inst [sta::sta_to_db_inst $cell]
-        if {[$inst findITerm SCD] ne "NULL"} {
+        if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
             lappend flops $inst
         }
     }

@@ -5,7 +5,7 @@
 
 # Design
 set design      vence_prd
-set build       build/flow
+set build       [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
 set threads     4
 
 # Kit

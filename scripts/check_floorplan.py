@@ -27,6 +27,8 @@ COLUMN_ORIENTS     = ["MX", "R0", "MX", "R0"]
 DSP_CHAINS         = 16
 CFG_CHAINS         = 1
 MAX_CHAIN          = 700
+SPARE_PREFIX       = "spare_"
+TIE_CELLS          = ("sg13g2_tiehi", "sg13g2_tielo")
 TOP_SIGNAL_LAYER   = "Metal5"
 SUPPLY_PIN_LAYER   = "TopMetal1"
 RESERVED_LAYER     = "TopMetal2"
@@ -275,7 +277,21 @@ if scan_flops and not chains:
     print("NOTE scan chains: not stitched in this database")
 elif chains:
     check("chain count", len(chains) == DSP_CHAINS + CFG_CHAINS, f"{len(chains)}")
-    check("every scan flop chained", len(chained) == len(scan_flops), f"{len(chained)} of {len(scan_flops)}")
+    # Spare flops stay out of the chains for metal-only changes. Each must
+    # be a spare in fact, with its scan data and clock pins on tie cells.
+    spare_flops = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    working = set(scan_flops) - spare_flops
+    check("every scan flop chained", chained >= working,
+          f"{len(chained & working)} of {len(working)}, besides {len(spare_flops)} spare flops")
+    if spare_flops:
+        def tied(inst, pin):
+            net = inst.findITerm(pin).getNet()
+            drivers = [t for t in net.getITerms() if t.isOutputSignal()] if net else []
+            return len(drivers) == 1 and drivers[0].getInst().getMaster().getName() in TIE_CELLS
+        untied = sorted(n for n in spare_flops if not (tied(scan_flops[n], "SCD") and tied(scan_flops[n], "CLK")))
+        check("spare flops outside the chains", not (chained & spare_flops) and not untied,
+              f"{len(spare_flops)} spare flops for metal-only changes, {len(chained & spare_flops)} chained, "
+              f"{len(untied)} without tied scan and clock pins {untied[:3]}")
     for index, flops, closed in chains:
         clocks = {clock_root(f) for f in flops}
         wanted = "cfg_clk" if index >= DSP_CHAINS else "clk_dsp"

@@ -12,11 +12,13 @@ import subprocess
 import sys
 from pathlib import Path
 
-CHAINS      = 17
-TAIL_BITS   = 64
-BUILD_LIMIT = 3600
-RUN_LIMIT   = 1800
-THREADS     = 4
+CHAINS       = 17
+TAIL_BITS    = 64
+BUILD_LIMIT  = 3600
+RUN_LIMIT    = 1800
+THREADS      = 4
+SPARE_PREFIX = "spare_"
+TIE_CELLS    = ("sg13g2_tiehi", "sg13g2_tielo")
 
 
 def fail(message):
@@ -250,9 +252,23 @@ def main():
     except (OSError, ValueError) as error:
         fail(str(error))
     chains = trace_chains(instances, root, cells)
-    flops = sum(1 for cell_type, _ in instances.values() if "SCD" in cells.get(cell_type, {}))
-    chained = sum(len(f) for f, _ in chains)
-    print(f"{len(instances)} instances, {flops} scan flops, {chained} on {CHAINS} chains")
+    flops = {name for name, (cell_type, _) in instances.items() if "SCD" in cells.get(cell_type, {})}
+    chained = {flop for chain, _ in chains for flop in chain}
+    print(f"{len(instances)} instances, {len(flops)} scan flops, {len(chained)} on {CHAINS} chains")
+
+    # Spare flops
+    # The spare groups' flops stay outside the chains for metal-only changes,
+    # with their scan data and clock pins on tie cells. Every other scan
+    # flop must be on a chain.
+    tie_nets = {pins[pin] for cell_type, pins in instances.values() if cell_type in TIE_CELLS for pin in pins}
+    spares = {name for name in flops if name.startswith(SPARE_PREFIX)
+              and all(instances[name][1].get(pin) in tie_nets for pin in ("SCD", "CLK"))}
+    print(f"NOTE {len(spares)} spare flops outside the chains, kept for metal-only changes")
+    if chained & spares:
+        fail(f"spare flops on a chain: {sorted(chained & spares)[:3]}")
+    unchained = sorted(flops - chained - spares)
+    if unchained:
+        fail(f"{len(unchained)} scan flops on no chain: {unchained[:3]}")
 
     # Stimulus
     cycles = max(len(f) for f, _ in chains) + TAIL_BITS

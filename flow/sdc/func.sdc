@@ -45,6 +45,9 @@ set_case_analysis 0 [get_ports scan_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 set_max_fanout 8 [current_design]
+# Data nets are held to the Liberty table point of 1.263 ns, because the
+# library's own 2.507 ns let a weak driver run a long wire on the worst path.
+set_max_transition 1.263 [current_design]
 
 set dsp [at_mean_arrival clk_dsp]
 set cfg [at_mean_arrival cfg_clk]
