@@ -140,6 +140,35 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # ----------------------------------------------------------------------------
+# Power analysis
+# ----------------------------------------------------------------------------
+
+# Per-instance power by unit, class, clock level and gate, the cost of the
+# data slew limit, and the idle gate-level run, on a final database and its
+# sign-off outputs (release 1.2 in run power-1.2)
+POWER_ODB     ?= $(FINAL_ODB)
+POWER_SIGNOFF ?= build/signoff/full
+POWER_BUILD   ?= build/power
+SLEW_MARGIN   ?= 0
+
+.PHONY: power-table slew-cost idle-power
+
+power-table:
+	python3 scripts/power_table.py $(POWER_ODB) --signoff $(POWER_SIGNOFF) --work $(POWER_BUILD)/table
+
+slew-cost:
+	SLEW_ODB=$(POWER_ODB) SLEW_WORK=$(POWER_BUILD)/slew$(SLEW_MARGIN) SLEW_MARGIN=$(SLEW_MARGIN) \
+	SLEW_SPEF_SLOW=$(POWER_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	SLEW_SPEF_TYP=$(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	SLEW_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl \
+	openroad -no_init -no_splash -exit scripts/slew_cost.tcl
+
+idle-power:
+	python3 scripts/idle_power.py $(POWER_ODB:.odb=.v) --odb $(POWER_ODB) \
+	    --spef $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	    --report $(POWER_SIGNOFF)/report.json --work $(POWER_BUILD)/idle
+
+# ----------------------------------------------------------------------------
 # Back end, sign-off and own checks
 # ----------------------------------------------------------------------------
 

@@ -171,3 +171,61 @@ the design.
      - In the 1.1 layout the ingress stands beside the control unit (ingress cells at about x 955 to 1,440 um and y 450 to 1,160 um, control at x 890 to 1,630 um and y 15 to 800 um), so the enable wires do not cross the west SRAM column. The BEAM_ENABLE flops are placed beside the register port, where their write data and read-back meet, so only the eight enable wires run to the ingress, and the repair round buffers them where slew or capacitance needs it. No leaf buffer is added, and the 16 new sinks are listed under the ``[frozen]`` clock-tree exceptions.
      - The ``[frozen]`` clock-tree comparison of the ECO sign-off configuration.
      - Passed in run eco-1: clock tree frozen with the 16 new sinks listed, no leaf buffer added.
+
+4 Revision 1.3 review
+=====================
+
+Revision 1.3 of the plan, a new base-layer implementation of the 1.2
+function for lower power with a data slew limit and spare cells, was
+reviewed against the requirements, the plan, the earlier findings and the
+1.2 sources, flow, constraints, run records and testbench. Each finding
+below showed a failing case, and the plan and the specification carry its
+fix. The table gives the test or run that covers each finding and whether it
+has passed on the design.
+
+.. list-table:: Findings of the revision 1.3 review
+   :header-rows: 1
+   :widths: 5 30 9 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - A power goal fixed ahead of any analysis asks the stress workload for a saving that no figure supports, while the slew repair and the spare cells add power, so the goal would be missed or met by measures chosen for the figure.
+     - serious
+     - The 1.2 database is analysed first, and the goal on ``power_mw`` is the sum of the measures' estimates less the slew repair's and the spare cells' cost, set before the first layout run.
+     - The power analysis record ``runs/power12.rst`` and the ``power_mw`` goal of the sign-off configuration, committed before the first layout run.
+     - Open
+   * - P2
+     - The SRAM bank address register ends the worst path. Qualified by its request, it would be gated, and the request logic would meet the gate's enable pin, which sees the clock 0.29 to 0.59 ns early and has its own setup, so the path would fail by about that much.
+     - serious
+     - The enable budget is the period less the gate's lead, its setup and the uncertainty. A register whose qualifier has less slack stays ungated, the bank address, data and mask registers among them.
+     - The enable slack of each new gate in the power analysis, and setup in the sign-off timing check.
+     - Open
+   * - P3
+     - Between searches only the sequencer's cycle counters change. Gated idle, INTERVAL and LATENCY would read short after a gap between searches.
+     - serious
+     - The sequencer is left out of the measures.
+     - Bench runs ``reset_dsp`` and ``workload``, the sequencer's unit testbench, and the gate testbench's check that no gate clocks the sequencer.
+     - Open
+   * - P4
+     - The testbench compares a report only at its transfer, and equivalence compares 1.3 with its own RTL, so a report queue that changes ``rep_data`` while ``rep_valid`` is low, or a gate that moves a report by a cycle, passes every check.
+     - serious
+     - A project script runs the 1.2 and 1.3 RTL side by side on the stimulus of all twelve runs and compares every output port in every cycle, ``rep_data`` included.
+     - ``make compare-rtl`` (``scripts/compare_rtl.py``), in CI.
+     - Open
+   * - P5
+     - The chain check counts every cell with a scan data pin, so unchained spare flops fail it. A leaf of eight sinks is at the kit's fanout limit, so a metal-only change cannot hook a spare flop onto it.
+     - serious
+     - Spare flops are named outside the chains with their reason, each group has a spare clock buffer, and the leaf nearest each group keeps at most seven sinks.
+     - The chain check and the spare cell check on the 1.3 database, and the integration notes' list of spares with the nearest leaf and its load.
+     - Open
+   * - P6
+     - The service-average figure rests on a stress run and an idle run. A new clock tree moves every arc of the timing models. Operand isolation on the vectoring CORDIC's output register would change the report's angle before the report is taken.
+     - minor
+     - The service average is reported as an estimate, the integration notes give each port group's change in the models against 1.2, and no register that holds an output is isolated.
+     - The power record, the model delta of the view checks, and the RTL comparison with the gate testbench's hold check of the angle register.
+     - Open

@@ -56,3 +56,8 @@ net, and their incremental global routes of the touched nets had no
 overflow. Their lengths of the read-data and detector nets were not
 measured. The patch itself touches none of those nets. Release 1.2 was judged
 on the eco-1 database by its own release run.
+
+Run power-1.2 is an analysis of the eco-1 database and its sign-off outputs,
+not a flow run (``power12.rst``). It gives the power by unit, class, clock
+tree level and gate, the cost of the data slew limit, the idle power and
+the plan of measures from which the release 1.3 power goal is set.

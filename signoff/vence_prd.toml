@@ -24,6 +24,15 @@ name = "shift"
 sdc  = ["flow/sdc/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Data slew limit
+# ----------------------------------------------------------------------------
+
+# Both SDC modes hold data nets to 1.263 ns, a table point of the kit's
+# Liberty, in place of the library's 2.507 ns.
+[timing]
+max_slew_ns = 1.263
+
+# ----------------------------------------------------------------------------
 # Ports outside the specification's budgets
 # ----------------------------------------------------------------------------
 
@@ -140,3 +149,14 @@ built     = "build/handoff/vence_prd.lef"
 [[rebuilt]]
 committed = "views/vence_prd_*.lib"
 built     = "build/handoff/vence_prd_*.lib"
+
+# ----------------------------------------------------------------------------
+# Power goal
+# ----------------------------------------------------------------------------
+
+# Set from the plan of measures in runs/power12.rst before the first layout
+# run: 50.17 mW of release 1.2 less 0.68 mW of RTL measures and 3.0 mW of
+# clock tree changes, plus 0.25 mW for the data slew limit.
+[[goal]]
+figure = "power_mw"
+max    = 46.74
