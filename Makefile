@@ -110,7 +110,7 @@ flow-ci: place check-floorplan early
 # Function and project checks
 # ----------------------------------------------------------------------------
 
-.PHONY: model-test check-lanes unit-bench compare-rtl function ci
+.PHONY: model-test check-lanes unit-bench compare-rtl gate-bench check-gates function ci
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -120,6 +120,16 @@ unit-bench:
 
 check-lanes:
 	scripts/check_lanes.sh
+
+# Clock gates and enables on the RTL, and the mutants of their logic
+gate-bench:
+	python3 scripts/gate_bench.py
+
+# Test enables and the sequencer's clock in the scan-replaced netlist
+check-gates: $(BUILD)/2_floorplan.odb
+	echo "write_verilog $(BUILD)/2_floorplan.v" | openroad -threads $(THREADS) -no_init -no_splash -db $< > $(BUILD)/logs/check_gates.log 2>&1
+	@test -s $(BUILD)/2_floorplan.v || { echo "no netlist written, see $(BUILD)/logs/check_gates.log"; exit 1; }
+	python3 scripts/check_gates.py $(BUILD)/2_floorplan.v
 
 # Every output port against the 1.2 RTL in every cycle of the twelve runs
 compare-rtl:

@@ -614,3 +614,134 @@ The runs of release 1.2 leave the weaknesses below:
 * Only beam 3 drops more than 32,767 samples, in ``enable_capture``. No run
   reaches the saturation of a DROPS count at 0xFFFF, which the model tests
   check for the samples dropped count only.
+
+7 Release 1.3
+=============
+
+Release 1.3 is a new implementation of the revision 2 function for lower
+power. The testbench of release 1.2 and its cases in ``tests/cases/eco`` are
+kept exactly as they signed off 1.2, so no run is added to them. The clock
+gates and register enables of 1.3 change no output, which that testbench
+cannot show, and two checks of their own cover them: the comparison with the
+1.2 RTL and the gate testbench.
+
+7.1 Comparison with the 1.2 RTL
+-------------------------------
+
+``make compare-rtl`` (``scripts/compare_rtl.py``) runs the 1.2 RTL and the
+current RTL side by side under the testbench of section 1 on all twelve runs,
+and compares every output port on both edges of clk_dsp and cfg_clk and 1 ps
+after any time step at which the two differ. The interface specification does
+not declare ``rep_data`` free while ``rep_valid`` is low, so it is compared in
+every cycle. The 1.2 RTL is rebuilt from ``rtl/`` and the committed patch in
+``tests/cases/rtl_1_2``, and each file is checked against the manifest of the
+22 files of release 1.2 before any simulation. A missing or changed
+reference, a patch that does not apply, a testbench failure and a run with
+fewer cycles than its length fail the comparison.
+
+``tests/test_compare_rtl.py`` shows it failing on bad inputs: a report queue
+that takes each report one cycle late, on which all twelve testbench runs
+pass, fails the comparison at ``rep_valid``, and so do a corrupted manifest
+and a manifest with a line missing.
+
+7.2 Gate testbench
+------------------
+
+``make gate-bench`` (``tb/vence_prd_gate_tb.sv``, ``scripts/gate_bench.py``)
+drives the block with the vectors of ``workload`` and ``held_report`` and
+watches the gates and registers that the power measures change, from a
+random start. The table below gives its checks.
+
+.. table:: Checks of the gate testbench
+
+   ===================================  ===================================================================
+   Behaviour                            Check
+   ===================================  ===================================================================
+   Magnitude stages                     ``u_abs_gate`` passes an edge exactly when a pass ends or its second
+                                        root is taken, ``u_mag_gate`` exactly when ``abs_valid`` is high, and
+                                        ``abs_re``, ``abs_im`` and ``mag`` hold between passes
+   Rotating CORDIC                      a stage changes only with the valid of the stage before it, and no
+                                        stage moves in the repetition, wait and idle states
+   Vectoring CORDIC                     ``x_q`` and ``y_q`` hold in IDLE without a request, and the angle
+                                        register holds from DONE until the report is taken
+   Select and report queue idle gates   each gate is closed in the cycles its unit cannot change, and open
+                                        whenever a register behind it would change
+   Test enable                          with ``scan_en`` and ``scan_mode`` high every gate of the RTL passes
+                                        every clk_dsp edge, after the new gates were seen closed
+   Reset held from power-up             with ``rst_dsp_n`` low from time zero, the select and queue registers
+                                        clear and ``report_ready`` reads 1
+   Sequencer clock                      every register of ``prd_sequencer.sv`` is on clk, with no gate
+   ===================================  ===================================================================
+
+A third run holds ``rep_ready`` low so that a search ends while the
+refinement still holds its list, which opens the select unit's full slot.
+In the workload the magnitude gates are open in 0.33% of the cycles, the
+select control gate in 0.27% (18.6% with the report held), and the report
+queue gate in 0.03% (65.9% with the report held).
+
+The testbench also runs 24 mutants of the gating logic in
+``tests/cases/gate_mutants.txt``: each new enable stuck at 1 or with a term
+dropped, each new test enable tied low, each reset term dropped, and the
+angle register isolated in DONE. Each mutant is a failing run of the
+testbench, so the testbench is seen to fail on bad inputs. Mutant 14 (the
+full slot dropped from the select gate's enable) is caught only by the run
+with the report held.
+
+``make check-gates`` (``scripts/check_gates.py``) reads the netlist after
+scan replacement. It fails unless every ``sg13g2_slgcp_1`` takes its test
+enable from ``scan_en`` (237 gates, 82 explicit and 155 inferred by
+synthesis), and unless every register of the sequencer is clocked from
+clk_dsp through buffers or through a gate that synthesis inferred from that
+register's own load enable (563 of 651, as in 1.2). Such a gate stops the
+clock only in cycles where its register keeps its value, so the cycle counts
+stay exact. The check fails on the synthesized netlist, where the inferred
+gates still have their test enable tied low, and on a netlist in which one
+sequencer register is moved behind an explicit gate.
+
+7.3 Surviving mutants
+---------------------
+
+Three mutants of sign-off's draw survive the testbench on the 1.3 RTL, as
+the next table gives.
+
+.. table:: Surviving mutants of release 1.3
+
+   ======  ==========================  =============================================  ===============================
+   Number  Line                        Change                                         Caught by
+   ======  ==========================  =============================================  ===============================
+   95      ``prd_report_queue.sv`` 78  ``stored_q != 3'd0`` stuck at 0 in the queue   none (equivalent, below)
+                                       gate's enable
+   97      ``prd_sequencer.sv`` 159    ``since_start`` never reset                    none (no output, section 6.5)
+   103     ``prd_sequencer.sv`` 170    ``since_start != '1`` stuck at 1               unit testbench (section 4)
+   ======  ==========================  =============================================  ===============================
+
+Mutants 97 and 103 are mutants 96 and 102 of release 1.2 under new numbers,
+since the draw counts the sites of the new RTL.
+
+Mutant 95, and mutant 19 of the gate testbench, remove the store count from
+the report queue gate's enable. In every state reached from reset, a stored
+report comes with a valid head. After reset the store is empty. If the
+store holds a report, the head is valid, and either it is kept or it is
+taken and reloaded from the store in the same cycle, so the head stays
+valid. If the store is empty, a report enters it only while the head is
+valid and not taken, so the head stays valid. The enable therefore already
+holds whenever the store count is not zero, the gate opens in the same
+cycles with or without the term, and no run at the ports or inside the
+block can tell the mutant apart. The gate testbench lists it as a miss.
+
+7.4 Known weaknesses
+--------------------
+
+* Both the comparison and the gate testbench start Verilator's two-state
+  registers at zero or at random values, so a difference that only an
+  unknown start would show is not seen. The four-state reset simulation of
+  the final netlist covers the reset.
+* Both copies in the comparison use the same model of the kit's clock gate.
+* The testbench holds ``scan_en`` and ``scan_mode`` low, so ``scan_out`` is
+  compared in functional mode only. The test enable is checked at RTL for
+  32 cycles with the block idle, and on the netlist by structure.
+* The gate testbench serves only the runs without free beams, so it runs
+  ``workload`` and ``held_report`` and not all twelve cases.
+* The reference of the select gate's enable in the gate testbench is built
+  from the select unit's next-state equations, so it is not independent of
+  the RTL.

@@ -24,10 +24,12 @@ result() {
 # Function checks in the background
 # lock, design, bench, coverage and mutants need only the sources, and run
 # beside the flow to keep CI near 20 minutes.
-rm -f build/ci/function.status
+rm -f build/ci/function.status build/ci/gate-bench.status
 {
     make function > build/ci/function.log 2>&1
     echo $? > build/ci/function.status
+    make gate-bench > build/ci/gate-bench.log 2>&1
+    echo $? > build/ci/gate-bench.status
 } &
 function_pid=$!
 
@@ -50,17 +52,20 @@ result place $?
 make check-floorplan > build/ci/check-floorplan.log 2>&1
 result check-floorplan $?
 
+make check-gates > build/ci/check-gates.log 2>&1
+result check-gates $?
+
 make early > build/ci/early.log 2>&1
 status=$?
 grep -q "^SIGNOFF PARTIAL" build/ci/early.log || status=1
 result early $status
 
 wait $function_pid
-for check in function; do
-    status=$(cat "build/ci/$check.status" 2>/dev/null || echo 1)
-    grep -q "^SIGNOFF PARTIAL" "build/ci/$check.log" || status=1
-    result "$check" "$status"
-done
+status=$(cat build/ci/function.status 2>/dev/null || echo 1)
+grep -q "^SIGNOFF PARTIAL" build/ci/function.log || status=1
+result function "$status"
+status=$(cat build/ci/gate-bench.status 2>/dev/null || echo 1)
+result gate-bench "$status"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
