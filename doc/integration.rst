@@ -47,13 +47,12 @@ sign-off timed, and the netlist equals the one that sign-off compared.
 ``|`` as the hierarchy divider, because the flattened instance and net names
 contain ``/``.
 
-Release 1.2 adds no pin, so its abstract equals that of release 1.1 apart
-from the database named in its first line. Its views are built by
-``make eco-handoff`` into ``build/eco/handoff/`` from the ECO database, which
-the make variable ``ECO_FINAL_ODB`` names (``build/eco/flow/8_eco.odb`` by
-default). The same rules as in release 1.1 build them, and the timing models
-also get the reset arcs of section 6.2. ``make eco-update-views`` copies the
-abstract and the two models to ``views/1.2/``.
+The committed views under ``views/`` are those of the release that main
+builds. Those of release 1.1 stand in ``views/1.1/`` and those of release 1.2
+in ``views/1.2/``, each as built from its release commit. Release 1.2 adds no
+pin, so its abstract equals that of release 1.1 apart from the database named
+in its first line, and its timing models also carry the reset arcs of section
+6.2, as every later release's do.
 
 Release 1.2 keeps the pins, supplies, clocks, scan ports and outline of 1.1,
 and its figures differ from those of 1.1 as the next table gives. They come

@@ -522,7 +522,9 @@ report, a review or a failing test, named in its commit.
 Every flop is a scan flop, the feedthrough included. Clock gates are the kit's
 gate with a test enable, driven by ``scan_en``. The clk_dsp flops form 16
 chains and the cfg_clk flops one, each of at most 700 flops, stitched by
-placement. No chain ends on the first stage of a synchronizer.
+placement. No chain ends on the first stage of a synchronizer. From release
+1.3 the spare flops (section 11.2) stand outside every chain, with their scan
+and clock pins tied, until a metal-only change uses them.
 
 9 Verification
 ==============
@@ -589,6 +591,8 @@ The releases of the block are given in the next table. The block of release
    =======  =============  ================================================================
    1.1      0x5052_4401    signed-off block, revision 1
    1.2      0x5052_4402    BEAM_ENABLE at 0x018 (sections 3.1, 4 and 5.1), revision 2
+   1.3      0x5052_4402    revision 2 implemented again for lower power, with a data slew
+                           limit and spare cells (section 11.2)
    =======  =============  ================================================================
 
 No port, pin, SRAM or clock is added in release 1.2, and the sequencer,
@@ -627,3 +631,59 @@ frozen table compares ports, pins and their order, the outline, the placement
 and the clock tree with the 1.1 database, and lists the added sinks and any
 added leaf buffer as exceptions with their reason. Its own goals bound the
 cells added, removed, resized and moved and the nets rerouted.
+
+11.2 Release 1.3
+----------------
+
+Release 1.3 implements revision 2 again from RTL, for lower power on the
+workload. Its function, ports, pins, outline, floorplan, macro placement and
+power grid are those of release 1.2, and every output port equals that of
+the 1.2 RTL in every cycle of the testbench's runs. The ID stays
+0x5052_4402, since it names the function's revision.
+
+The RTL adds the clock gates and enables of the next table. Each new gate is
+the kit's gate with ``scan_en`` as its test enable, and each qualifier leaves
+more setup slack than a gate's enable loses to its clock lead and setup.
+
+.. table:: Power measures of release 1.3
+
+   ==========================  ===============================================================
+   Unit                        Measure
+   ==========================  ===============================================================
+   Detector                    the magnitude stages are clocked only in the two cycles of a
+                               pass that carry a sum
+   Refinement                  each stage of the rotating CORDIC loads only with a valid
+                               sample, and the vectoring CORDIC takes its inputs only with a
+                               request
+   Select                      an idle gate on the slot registers, open while a search is
+                               pending, a result or candidate is present, or the unit is reset
+   Report queue                an idle gate on the pointers and counts, open while a report
+                               is offered or held, the store is not empty, or the unit is
+                               reset
+   ==========================  ===============================================================
+
+The sequencer, the feedthrough, the SRAM bank and read-data registers, the
+SRAM clock and its lead, the reset synchronizers and the register port are
+unchanged. The sequencer counts cycles for INTERVAL and LATENCY, so it gets
+no idle gate, and its registers keep only the gates that synthesis infers
+from their own load enables. No register that drives an output is gated
+or isolated, and the vectoring CORDIC's angle is held until its report is
+taken.
+
+The clock tree uses sg13g2_buf_8 as root and trunk buffer and
+sg13g2_buf_4 at the leaves, with 200 um between tree buffers and leaf
+clusters of 80 um and at most eight sinks. Both modes hold data nets to a
+maximum transition of 1.263 ns, a table point of the kit's Liberty, which
+every repair step and sign-off apply.
+
+Spare cells stand in 35 groups of 16 cells, placed and fixed at the
+floorplan stage in seven columns across the core on five lines: the strips
+below and above the SRAM columns, the two pair channels and the mid-height
+corridor. Each channel and corridor holds two groups in each SRAM column, and
+the three middle columns stand in the central region. A group holds two inverters, a buffer,
+two NAND2, a NOR2, an AOI21, an OAI21, a MUX2, two scan flops with reset,
+an sg13g2_buf_8 clock buffer and four tie cells that drive every input.
+The outputs are left open. The cells are named ``spare_NN_*``. The leaf
+buffer of the clock tree nearest each group drives at most seven sinks, so
+that a metal-only change can hook a spare flop or the group's clock buffer
+onto it within the kit's fanout limit of 8.
