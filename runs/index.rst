@@ -29,6 +29,7 @@ lines.
    eco-1a    n/a      GDS            -0.334    -14.067   +0.020     0         0 router markers  2,325,820   eco1
    eco-1b    n/a      GDS            -0.006    -0.006    +0.018     0         0 router markers  2,325,813   eco1
    eco-1     e23d0e5  sign-off       +0.0045   0         +0.021     0         0                 2,325,871   eco1
+   power-1   71536bc  GDS            +0.107    0         +0.067     0         0 router markers  2,302,630   power1
    ========  =======  =============  ========  ========  =========  ========  ================  ==========  ===========
 
 The global route of each run that reached detailed routing is given below:
@@ -43,6 +44,7 @@ inside the detector, from the global routes and from the detailed routes.
    close-1   0         254,700                 240,211                   1,030,435              718,046
    close-2   0         254,671                 240,269                   1,030,968              718,822
    close-3   0         254,671                 240,269                   1,030,968              718,822
+   power-1   0         187,078                 173,278                   1,040,119              725,014
    ========  ========  ======================  ========================  =====================  =======================
 
 Run close-3 rebuilt the block from a fresh clone and reproduced close-2 in

@@ -12,7 +12,7 @@ register port runs on the asynchronous 25 MHz `cfg_clk`. From release 1.2 a
 register bit a beam (BEAM_ENABLE) stops the storing and search of a beam that
 covers no terminals.
 
-![Routed layout of release 1.2 (run eco-1), its 101 ECO cells in green](doc/layout_eco.png)
+![Routed layout of release 1.3 (run power-1), its 35 spare groups in green](doc/layout.png)
 
 ## Releases
 
