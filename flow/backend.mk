@@ -28,7 +28,7 @@ define run_stage
 endef
 endif
 
-.PHONY: FORCE cts check-spares route finish final eco signoff
+.PHONY: FORCE cts check-spares route finish final eco pins signoff
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -113,10 +113,28 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_eco.gds
 
 eco: $(BUILD)/7_eco.gds
 
-$(BUILD)/layout.png: $(BUILD)/7_eco.gds flow/picture.py
-	python3 flow/picture.py $(BUILD)/7_eco.def $@
+# ----------------------------------------------------------------------------
+# Scan pins
+# ----------------------------------------------------------------------------
 
-final: eco $(BUILD)/layout.png
+# Stitching places each scan pin beneath its chain end. This stage moves the
+# scan pins back to their places in the 1.2 abstract and reroutes their nets.
+PINS_INPUTS := flow/setup.tcl flow/clock_slew.tcl flow/pins_eco.tcl flow/sdc/func.sdc views/1.2/vence_prd.lef
+
+$(BUILD)/pins.stamp: $(BUILD)/eco.stamp $(PINS_INPUTS) FORCE
+	$(stamp)
+
+$(BUILD)/8_pins.gds: $(BUILD)/pins.stamp $(BUILD)/7_eco.gds
+	$(call run_stage,8_pins,$(OPENROAD) flow/pins_eco.tcl)
+
+$(BUILD)/8_pins.odb: $(BUILD)/8_pins.gds
+
+pins: $(BUILD)/8_pins.gds
+
+$(BUILD)/layout.png: $(BUILD)/8_pins.gds flow/picture.py
+	python3 flow/picture.py $(BUILD)/8_pins.def $@
+
+final: pins $(BUILD)/layout.png
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -8,5 +8,6 @@ BUILD        := build/flow
 DESIGN_JSON  ?= design.json
 THREADS      := 8
 
-# The database that sign-off and the hand-off read, written by the ECO stage
-FINAL_ODB    ?= $(BUILD)/7_eco.odb
+# The database that sign-off and the hand-off read, written by the scan pin
+# stage after the ECO rounds
+FINAL_ODB    ?= $(BUILD)/8_pins.odb

@@ -8,8 +8,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/7_eco.odb"
-gds   = "build/flow/7_eco.gds"
+odb   = "build/flow/8_pins.odb"
+gds   = "build/flow/8_pins.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
