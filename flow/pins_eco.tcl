@@ -66,6 +66,64 @@ if {[dict size $places] != 34} {
 remove_fillers
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Data slew
+# ----------------------------------------------------------------------------
+
+# A driver that has no larger size can keep a long wire over the data slew
+# limit through both repair rounds (in run power-1 an o21ai_1 of a lane
+# rotator drove 277 um at 1.278 ns). From the ECO rounds' extraction, each
+# driver over the limit at the slow corner gets a buffer beside it that
+# takes its loads. Every other cell stays locked while the buffers are
+# legalized.
+read_corner_spef $build/$eco_from.spef
+utl::teeStringBegin
+report_check_types -scenes slow -max_slew -violators
+set report [split [utl::teeStringEnd] \n]
+
+set slew_drivers {}
+foreach line $report {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1 && [get_property $pin direction] eq "output"} {
+            lappend slew_drivers $name
+        }
+    }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set slew_count 0
+foreach name [lsort -unique $slew_drivers] {
+    set sta_net [get_nets -of_objects [get_pins $name]]
+    set net [sta::sta_to_db_net $sta_net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name slew_buffer_$slew_count -net_name slew_net_$slew_count
+    incr slew_count
+}
+if {$slew_count} {
+    detailed_placement
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "Drivers over the data slew limit buffered: $slew_count ([lsort -unique $slew_drivers])"
+
 set moved 0
 dict for {name place} $places {
     lassign $place layer x0 y0 x1 y1
@@ -151,6 +209,7 @@ close $handle
 
 utl::redirectFileBegin $build/reports/$eco_to.rpt
 puts "Scan pins moved to their 1.2 places: $moved"
+puts "Drivers over the data slew limit buffered: $slew_count"
 report_design_area
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
@@ -163,6 +222,7 @@ puts [clock_pin_slew_summary]
 check_antennas
 foreach corner {slow fast} {
     puts "\n$corner corner"
+    report_check_types -scenes $corner -max_slew -max_capacitance -violators
     report_checks -scenes $corner -path_delay min_max -through [get_ports scan_*] -group_path_count 5 \
         -endpoint_path_count 1 -sort_by_slack -digits 3
 }

@@ -177,7 +177,7 @@ for group in sorted(groups):
         leaf_text = leaf.getName()
         if leaf_loads > LEAF_LOADS:
             problems.append(f"nearest leaf {leaf_text} has {leaf_loads} loads")
-    print(f"{group:9} {x / dbu:8.1f} {y / dbu:8.1f} {len(cells):5}  {leaf_text[:40]:40} {leaf_loads:5} {distance:6.1f}")
+    print(f"{group:9} {x / dbu:8.1f} {y / dbu:8.1f} {len(cells):5}  {leaf_text:40} {leaf_loads:5} {distance:6.1f}")
     check(group, not problems, "; ".join(problems[:4]) + (f" and {len(problems) - 4} more" if len(problems) > 4 else ""))
 
 print(f"{total} spare cells in {len(groups)} groups, {sum(1 for i in block.getInsts() if not i.getMaster().isBlock())} cells in all")
