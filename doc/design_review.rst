@@ -198,34 +198,34 @@ has passed on the design.
      - serious
      - The 1.2 database is analysed first, and the goal on ``power_mw`` is the sum of the measures' estimates less the slew repair's and the spare cells' cost, set before the first layout run.
      - The power analysis record ``runs/power12.rst`` and the ``power_mw`` goal of the sign-off configuration, committed before the first layout run.
-     - Open
+     - Passed: the record and the goal of at most 46.74 mW landed in commit 71536bc, from which run power-1 started; run power-1 gave 43.43 mW on the workload.
    * - P2
      - The SRAM bank address register ends the worst path. Qualified by its request, it would be gated, and the request logic would meet the gate's enable pin, which sees the clock 0.29 to 0.59 ns early and has its own setup, so the path would fail by about that much.
      - serious
      - The enable budget is the period less the gate's lead, its setup and the uncertainty. A register whose qualifier has less slack stays ungated, the bank address, data and mask registers among them.
      - The enable slack of each new gate in the power analysis, and setup in the sign-off timing check.
-     - Open
+     - Passed: every RTL measure's qualifier had at least 1.09 ns of slack in 1.2 (``runs/power12.rst``, section 9), the bank address, enable and write registers keep their clock, and setup passes in run power-1 (+0.107 ns at the slow corner).
    * - P3
      - Between searches only the sequencer's cycle counters change. Gated idle, INTERVAL and LATENCY would read short after a gap between searches.
      - serious
      - The sequencer is left out of the measures.
      - Bench runs ``reset_dsp`` and ``workload``, the sequencer's unit testbench, and the gate testbench's check that no gate clocks the sequencer.
-     - Open
+     - Passed: the sequencer's RTL equals 1.2's, both runs pass with the exact LATENCY and INTERVAL reads, the unit testbench and ``make gate-bench`` pass, and ``make check-gates`` finds its 563 gated registers behind gates inferred from their own load enables only.
    * - P4
      - The testbench compares a report only at its transfer, and equivalence compares 1.3 with its own RTL, so a report queue that changes ``rep_data`` while ``rep_valid`` is low, or a gate that moves a report by a cycle, passes every check.
      - serious
      - A project script runs the 1.2 and 1.3 RTL side by side on the stimulus of all twelve runs and compares every output port in every cycle, ``rep_data`` included.
      - ``make compare-rtl`` (``scripts/compare_rtl.py``), in CI.
-     - Open
+     - Passed: all twelve runs equal at every output port in every cycle, and a report queue one cycle late, which the testbench passes, fails the comparison (test plan, section 7.1).
    * - P5
      - The chain check counts every cell with a scan data pin, so unchained spare flops fail it. A leaf of eight sinks is at the kit's fanout limit, so a metal-only change cannot hook a spare flop onto it.
      - serious
      - Spare flops are named outside the chains with their reason, each group has a spare clock buffer, and the leaf nearest each group keeps at most seven sinks.
      - The chain check and the spare cell check on the 1.3 database, and the integration notes' list of spares with the nearest leaf and its load.
-     - Open
+     - Passed: in run power-1 the scan shift simulation passes all 17 chains with the 70 spare flops named outside them, the spare check finds 35 groups of 16 cells at their floorplan places with tied inputs and open outputs, and the leaf nearest each group drives 1 to 7 loads (integration notes, section 15).
    * - P6
      - The service-average figure rests on a stress run and an idle run. A new clock tree moves every arc of the timing models. Operand isolation on the vectoring CORDIC's output register would change the report's angle before the report is taken.
      - minor
      - The service average is reported as an estimate, the integration notes give each port group's change in the models against 1.2, and no register that holds an output is isolated.
      - The power record, the model delta of the view checks, and the RTL comparison with the gate testbench's hold check of the angle register.
-     - Open
+     - Passed: the idle and service-average figures are marked as estimates in the run records and the integration notes, the model change by port group is in the integration notes (section 6.3), and the angle register holds from DONE until its report is taken in the gate testbench, whose isolation mutant of it is caught.

@@ -12,13 +12,14 @@ Vence-PRD integration notes
 
 ``vence_prd`` is a flat hard macro on IHP SG13G2 of 3235.68 um x 1617.84 um
 (5.235 mm2), with its origin at the lower left corner of the die. It contains
-eight 512x64 SRAMs and 59,429 standard cells (fill excluded). Unless another
-run is named, every figure in this document comes from run close-2, the
-frozen outline routed to GDS, repaired in two ECO rounds and taken through a
-whole sign-off run, which ends SIGNOFF PASS. Run close-3 built the same
-layout again from a fresh clone (release 1.1), with the same stage reports,
-netlist, LEF and timing models, so these figures hold for both. Section 13
-lists what remains known about the block.
+eight 512x64 SRAMs and 60,161 standard cells (fill excluded) in release
+1.3. Unless another run is named, the figures of sections 2 to 10, 12 and 14
+come from run close-2 of release 1.1 (with run close-3 built again from a
+fresh clone, and the same stage reports, netlist, LEF and timing models).
+Release 1.3 keeps the pins, supplies, clocks, resets, scan ports and outline
+of 1.1 and 1.2. Its figures that differ are given below and in sections
+6.3, 6.4, 11 and 15, from run power-1. Section 13 lists what remains known
+about the block.
 
 The views below are built by ``make handoff`` into ``build/handoff/`` from the
 final database, which the make variable ``FINAL_ODB`` names
@@ -70,6 +71,28 @@ from the sign-off of run eco-1, the ECO database of release 1.2.
    Scan flops, longest chain             8,775, 544   8,791, 551
    Power on the workload                 50.07 mW     50.17 mW
    Port registers from the mean arrival  0.214 ns     0.215 ns
+   ====================================  ===========  ===========
+
+Release 1.3 is a new implementation of the 1.2 function, and its figures
+differ from those of 1.2 as the next table gives, from the sign-off of run
+power-1.
+
+.. table:: Release 1.3 figures that differ from 1.2 (run power-1)
+
+   ====================================  ===========  ===========
+   Figure                                1.2          1.3
+   ====================================  ===========  ===========
+   Setup slack, func, slow               +0.0045 ns   +0.107 ns
+   Setup slack, shift, slow              +0.444 ns    +1.670 ns
+   Hold slack, fast                      +0.021 ns    +0.067 ns
+   Standard cells, fill excluded         59,530       60,161
+   Mean clk_dsp insertion, slow          3.557 ns     2.823 ns
+   Mean clk_dsp insertion, fast          1.508 ns     1.163 ns
+   SRAM clock lead, routed, slow         0.803 ns     0.760 ns
+   Clock-pin slew, typical               69.1 ps      87.0 ps
+   Port registers from the mean arrival  0.215 ns     0.296 ns
+   Power on the workload                 50.17 mW     43.43 mW
+   Static IR drop                        0.21%        0.10%
    ====================================  ===========  ===========
 
 2 Pins
@@ -294,7 +317,8 @@ Like every check of the models, the reset arcs count from the block's clock
 pin with the insertion delay inside them. The next table gives the arcs, the
 insertion delay at the synchronizer flops, and the part of the release that
 lies inside the block (pin to synchronizer flop and the flop's recovery
-time), as ``make eco-handoff`` logs them in ``build/eco/handoff/logs/``.
+time), as the model sessions of ``make handoff`` log them in
+``build/handoff/logs/``.
 
 .. table:: Reset arcs of the release 1.2 models (run eco-1)
 
@@ -320,6 +344,64 @@ by the insertion delay of the table. For example, a bound of 8.695 ns to
 ``rst_dsp_n`` is written as 5.374 ns (8.695 ns less 3.321 ns) at the slow
 corner, which leaves the top's path 8.330 ns (8.695 ns less the 0.365 ns
 inside the block).
+
+6.3 Model changes in release 1.3
+--------------------------------
+
+The clock tree of release 1.3 is shorter, so every arc of the timing models
+moves against release 1.2, and a top that was timed with the 1.2 models
+must be timed again with those of 1.3. The next table gives each port
+group's change, the 1.3 model less the 1.2 model, as ``make model-delta``
+writes it to ``build/handoff/checks/model_delta.txt``. Clock to output is
+taken at the SDC's 15 fF load. Setup rises and hold and clock to output fall
+by about the drop of the clock's insertion delay, so inputs must arrive
+earlier and outputs change earlier, which the top's hold timing must allow.
+
+.. table:: Change of the timing models against release 1.2, in ns (run power-1)
+
+   =============  ========  ===============  =====  ============  ============  ============  ============
+   Group          Clock     Figure           Arcs   Worst, slow   Mean, slow    Worst, fast   Mean, fast
+   =============  ========  ===============  =====  ============  ============  ============  ============
+   Samples        clk_dsp   setup            40     +0.789        +0.577        +0.385        +0.308
+   Samples        clk_dsp   hold             40     -0.789        -0.581        -0.385        -0.307
+   Samples        clk_dsp   clock to output  2      -1.000        -0.877        -0.332        -0.288
+   Feedthrough    clk_dsp   setup            272    +1.235        +0.637        +0.537        +0.323
+   Feedthrough    clk_dsp   hold             272    -1.236        -0.638        -0.538        -0.323
+   Feedthrough    clk_dsp   clock to output  272    -1.305        -0.699        -0.716        -0.387
+   Reports        clk_dsp   setup            2      +1.004        +0.971        +0.464        +0.439
+   Reports        clk_dsp   hold             2      -0.744        -0.722        -0.325        -0.319
+   Reports        clk_dsp   clock to output  130    -1.085        -0.693        -0.489        -0.357
+   Register port  cfg_clk   setup            88     +0.228        +0.106        +0.099        +0.059
+   Register port  cfg_clk   hold             88     -0.228        -0.109        -0.099        -0.061
+   Register port  cfg_clk   clock to output  66     -0.264        -0.144        -0.114        -0.074
+   Resets         cfg_clk   recovery         2      +0.091        +0.085        +0.053        +0.049
+   Resets         cfg_clk   removal          2      -0.090        -0.084        -0.052        -0.049
+   Resets         clk_dsp   recovery         1      +0.541        +0.541        +0.278        +0.278
+   Resets         clk_dsp   removal          1      -0.542        -0.542        -0.280        -0.280
+   Scan           cfg_clk   setup            2      +0.118        +0.118        +0.065        +0.065
+   Scan           cfg_clk   hold             2      -0.118        -0.118        -0.065        -0.065
+   Scan           cfg_clk   clock to output  2      -0.119        -0.115        -0.062        -0.060
+   Scan           clk_dsp   setup            32     +0.953        +0.654        +0.457        +0.317
+   Scan           clk_dsp   hold             32     -0.954        -0.655        -0.457        -0.318
+   Scan           clk_dsp   clock to output  32     -0.888        -0.613        -0.380        -0.299
+   Clocks         cfg_clk   insertion, min   2      -0.152        -0.133        -0.074        -0.071
+   Clocks         cfg_clk   insertion, max   2      -0.118        -0.102        -0.058        -0.054
+   Clocks         clk_dsp   insertion, min   2      -0.570        -0.545        -0.220        -0.209
+   Clocks         clk_dsp   insertion, max   2      -0.711        -0.677        -0.348        -0.334
+   =============  ========  ===============  =====  ============  ============  ============  ============
+
+Every pin and arc of each model is in the other. The check fails on a pin
+or arc that only one model has.
+
+6.4 Data slew limit
+-------------------
+
+From release 1.3 both SDC modes set a maximum transition of 1.263 ns on
+the block's data nets, a table point of the kit's Liberty, in place of the
+library's 2.507 ns, and sign-off holds the block to it at every corner.
+The hand-off SDC of each mode carries the same limit. The clock nets keep
+the tree's own slew, at most 87.0 ps at a register clock pin at the
+typical corner.
 
 7 Resets
 ========
@@ -384,20 +466,42 @@ carried 0.336 of the DC current limit of the technology LEF.
 
 The next table gives the power of the testbench's workload on the final
 netlist with extracted parasitics, at the typical corner, with clk_dsp at
-115 MHz.
+115 MHz, for release 1.3 (run power-1) and for releases 1.2 (eco-1) and 1.1
+(close-2).
 
-.. table:: Power on the workload (close-2)
+.. table:: Power on the workload
 
-   ==================  =========
-   Part                Power
-   ==================  =========
-   Internal            31.15 mW
-   Switching           18.89 mW
-   Leakage             0.020 mW
-   Total               50.07 mW
-   of which clock      16.19 mW
-   of which SRAMs      1.08 mW
-   ==================  =========
+   ==================  =========  =========  =========
+   Part                1.3        1.2        1.1
+   ==================  =========  =========  =========
+   Internal            25.85 mW   31.23 mW   31.15 mW
+   Switching           17.57 mW   18.92 mW   18.89 mW
+   Leakage             0.019 mW   0.020 mW   0.020 mW
+   Total               43.43 mW   50.17 mW   50.07 mW
+   of which clock      9.92 mW    16.21 mW   16.19 mW
+   of which SRAMs      1.09 mW    1.08 mW    1.08 mW
+   ==================  =========  =========  =========
+
+The workload stores a sample in every cycle and runs searches back to back,
+so it is a stress case. In service a 10 ms period holds 16,384 samples in
+bursts of 1.6 ms and eight searches of 32,768 cycles in about 1,150,000
+cycles, and the block is idle about three quarters of the time with the
+clocks and the feedthrough running. The next table gives the idle power
+from the project's own gate-level run (``make idle-power``: clocks running,
+feedthrough toggling every cycle, no sample, search or report) and the
+service average derived from it. Both are estimates, not sign-off figures.
+
+.. table:: Idle power and service average, estimates
+
+   ==================================  =========  =========
+   Figure                              1.3        1.2
+   ==================================  =========  =========
+   Idle power                          18.26 mW   21.91 mW
+   Service average                     24.00 mW   28.35 mW
+   ==================================  =========  =========
+
+The service average weights the workload's power by the 22.8% of cycles
+that search and the idle power by the rest.
 
 12 Registers
 ============
@@ -412,27 +516,26 @@ apart from those two reads.
 13 Known misses
 ===============
 
-The whole sign-off run of close-2 passed every check that applies, so no
-limit of the specification is missed. The points below are known and bear on
-integration.
+The sign-off runs of each release passed every check that applies. The
+points below are known and bear on integration.
 
-- The worst setup path inside the block keeps 0.4 ps of slack at the slow
-  corner in 1.1 and 4.5 ps in 1.2 (ingress queue head to an address register
-  of bank 0). The block's own timing has no margin beyond the
-  specification's uncertainty.
-- In release 1.2 the hold slack at the fast corner is +0.021 ns, on the new
-  read-back paths into the register port's read-hold registers, inside the
-  block.
+- The SRAM clock lead of release 1.3 is 0.760 ns routed at the slow
+  corner and 0.288 ns at the fast one, 43 and 87 ps below release 1.2's.
+  Hold at every SRAM pin passes at every corner in sign-off, and the lead
+  stays short of the plan's 0.9 ns.
 - The timing models carry no derate, and the top adds the margin of
-  section 6.1 to their setup and hold arcs.
+  section 6.1 to their setup and hold arcs. The margin figures of that
+  section were measured on release 1.2 and not again on 1.3.
+- The port figures of sections 5 and 6 are those of close-2. Section 6.3
+  gives the change of each port group in release 1.3.
 - The release 1.1 models give the release of each reset as a setup arc and
-  carry no removal arc. The release 1.2 models carry both (section 6.2).
+  carry no removal arc. Later models carry both (section 6.2).
 - The saturation of the 24-bit interval count after 2^24 cycles without a
   search is beyond the reach of the top-level testbench, so sign-off counts
   its mutant as a survivor. The sequencer's unit testbench catches it (test
   plan).
-- The RTL comparison proves 8,519 of 8,782 registers; the other 263 compare
-  points rest on 64 random runs of 20,000 cycles.
+- Some spare groups lie 250 to 590 um from their nearest clock leaf
+  (section 15).
 
 14 View checks
 ==============
@@ -462,28 +565,85 @@ corner has 439 setup, 436 hold and 504 clock-to-output figures.
    fast    -0.01 ps             -0.01 ps             -1.8 ps (``rep_data[29]``)
    ======  ===================  ===================  =========================
 
-For release 1.2, ``make eco-check-views`` runs the same three checks with the
-ECO database, the views in ``build/eco/handoff/`` and ``views/1.2/``, and the
-output of the ECO's sign-off run (``build/signoff/eco``, make variable
-``ECO_SIGNOFF_OUT``). It adds two checks and fails at the end if any part
-failed.
+``make check-views`` adds three checks of the later releases and fails at
+the end if any part failed.
 
 - Each model holds three recovery and three removal arcs, and flat timing
   with the hold false path of the resets left out gives every figure of the
   model within 10 ps, the removal checks included. The comparison is written
-  to ``build/eco/handoff/checks/resets_vs_flat.rpt``.
-- The 1.2 abstract equals the 1.1 abstract (``views/vence_prd.lef``) byte for
-  byte apart from the database named in its first line, so that no pin has
-  moved. ``make eco-check-abstract`` runs this compare alone.
+  to ``build/handoff/checks/resets_vs_flat.rpt``.
+- The built abstract has the size, origin and pins of the release 1.2
+  abstract (``views/1.2/vence_prd.lef``): every pin's name, direction, use
+  and shapes, layer and rectangle. Its obstructions are reported and not
+  judged. ``make check-abstract`` runs this compare alone.
+- Each port group's change in the models against release 1.2, with every
+  pin and arc in both (section 6.3). ``make model-delta`` runs it alone.
 
-On the release 1.2 database of run eco-1, after its sign-off, every part
-passed: the abstract 17 of 17, each model comparison 20 of 20 (1,883
-figures a corner, worst differences 0.0 ps for setup and hold and -1.8 ps
-for clock to output), the netlist and both SPEF files equal to those that
-sign-off compared, and the reset comparison 20 of 20 (1,886 figures a corner)
-with three recovery and three removal arcs in each model. The 1.2 abstract
-equals that of 1.1 apart from its first line. With ``ECO_FINAL_ODB`` set to
-the release 1.1 database, every part passed as well. A copy of the abstract
-with one pin moved by 0.48 um failed the compare, and the release 1.1 models
-failed the reset comparison at both corners, with no recovery or removal arc
-and three removal figures missing.
+The view checks run on the final database of run power-1 with its release run (``runs/power1.rst``, section 7).
+
+15 Spare cells
+==============
+
+Release 1.3 carries 35 groups of spare cells for metal-only changes, 560
+cells in all, placed and fixed at the floorplan stage and named
+``spare_NN_*``. Each group holds two sg13g2_inv_1, one sg13g2_buf_1, two
+sg13g2_nand2_1, one sg13g2_nor2_1, one sg13g2_a21oi_1, one sg13g2_o21ai_1,
+one sg13g2_mux2_1, two sg13g2_sdfrbpq_1 scan flops, one sg13g2_buf_8 as a
+spare clock buffer, and four tie cells (three sg13g2_tielo and one
+sg13g2_tiehi) that drive every input. The outputs are open. The flops are
+held in reset with their clock and scan pins tied low, outside the scan
+chains and the clock tree. The combinational spares and the ties are marked
+dont_touch, which a metal-only change clears before it rewires one.
+
+The next table gives each group's centre, the clock leaf buffer nearest to
+it, that buffer's loads and its distance from the centre, from
+``scripts/check_spares.py`` on the final database. Each nearest leaf drives
+at most seven loads, so that one spare flop or the group's clock buffer can
+be hooked onto it within the kit's fanout limit of 8. A leaf of a gated
+clock passes that gate's enable to what it drives.
+
+.. table:: Spare groups and their nearest clock leaves (run power-1)
+
+   ========  ========  ========  ============================================  =====  =========
+   Group     x, um     y, um     Nearest leaf buffer                           Loads  Distance
+   ========  ========  ========  ============================================  =====  =========
+   spare_00  264.4     98.3      ``clkbuf_leaf_4_clk_dsp_regs``                5      380.7 um
+   spare_01  718.0     98.3      ``clkbuf_leaf_15_clk_dsp_regs``               7      275.4 um
+   spare_02  1171.6    98.3      ``clkbuf_2_3__f_u_control/root_clk[43]``      4      69.3 um
+   spare_03  1625.2    98.3      ``clkbuf_4_0_0_u_report_queue/_0763_``        5      7.9 um
+   spare_04  2078.8    98.3      ``clkbuf_leaf_32_u_refine/data_clk_regs``     7      21.9 um
+   spare_05  2532.4    98.3      ``clkbuf_3_4__f_u_refine/u_rotate/_2835_``    6      310.6 um
+   spare_06  2986.0    98.3      ``clkbuf_leaf_154_clk_dsp_regs``              4      583.8 um
+   spare_07  264.4     457.4     ``clock_split_2``                             4      88.9 um
+   spare_08  718.0     457.4     ``clkbuf_leaf_14_clk_dsp_regs``               5      9.8 um
+   spare_09  1171.6    457.4     ``clkbuf_2_0__f_u_sequencer/_1807_``          6      18.1 um
+   spare_10  1625.2    457.4     ``clkbuf_5_7__f_u_select/held_clk``           6      30.3 um
+   spare_11  2078.8    457.4     ``clkbuf_4_5__f_u_refine/_4162_``             4      8.9 um
+   spare_12  2532.4    457.4     ``clkbuf_3_7__f_u_refine/u_rotate/_2835_``    6      9.8 um
+   spare_13  2986.0    457.4     ``clkbuf_leaf_153_clk_dsp_regs``              4      321.3 um
+   spare_14  264.4     824.0     ``clkbuf_leaf_53_clk_dsp_regs``               7      26.8 um
+   spare_15  718.0     824.0     ``clock_leaf_4``                              1      64.8 um
+   spare_16  1171.6    824.0     ``clkbuf_4_3__f_u_ingress/_3372_``            5      21.6 um
+   spare_17  1625.2    824.0     ``clkbuf_leaf_91_clk_dsp_regs``               6      14.2 um
+   spare_18  2078.8    824.0     ``clkbuf_leaf_136_u_correlator/datapath_c``   7      45.5 um
+   spare_19  2532.4    824.0     ``clkbuf_3_4__f_u_refine/u_rotate/_2830_``    5      14.1 um
+   spare_20  2986.0    824.0     ``clkbuf_3_4_0_u_refine/u_rotate/_2834_``     6      404.3 um
+   spare_21  264.4     1186.9    ``clock_split_0``                             4      304.3 um
+   spare_22  718.0     1186.9    ``clkbuf_leaf_71_clk_dsp_regs``               7      67.7 um
+   spare_23  1171.6    1186.9    ``clkbuf_4_13__f_u_ingress/_3373_``           5      96.1 um
+   spare_24  1625.2    1186.9    ``clkbuf_leaf_23_u_correlator/datapath_cl``   5      24.0 um
+   spare_25  2078.8    1186.9    ``clkbuf_leaf_100_u_correlator/datapath_c``   5      22.6 um
+   spare_26  2532.4    1186.9    ``clkbuf_leaf_116_clk_dsp_regs``              5      36.8 um
+   spare_27  2986.0    1186.9    ``clkbuf_leaf_119_clk_dsp_regs``              7      316.4 um
+   spare_28  264.4     1546.0    ``clock_split_0``                             4      591.6 um
+   spare_29  718.0     1546.0    ``clkbuf_leaf_71_clk_dsp_regs``               7      317.1 um
+   spare_30  1171.6    1546.0    ``clkbuf_leaf_61_u_correlator/datapath_cl``   5      295.8 um
+   spare_31  1625.2    1546.0    ``clkbuf_leaf_65_u_correlator/datapath_cl``   7      30.9 um
+   spare_32  2078.8    1546.0    ``clkbuf_leaf_91_u_correlator/datapath_cl``   7      63.1 um
+   spare_33  2532.4    1546.0    ``clkbuf_leaf_117_clk_dsp_regs``              7      342.0 um
+   spare_34  2986.0    1546.0    ``clkbuf_leaf_119_clk_dsp_regs``              7      573.4 um
+   ========  ========  ========  ============================================  =====  =========
+
+The groups in the strips above and below the SRAM columns and at the east
+and west ends of the channels lie 250 to 590 um from their nearest leaf, so
+a flop used there needs a long clock connection.

@@ -7,6 +7,63 @@
 Vence-PRD release notes
 =========================
 
+1.3
+===
+
+Released: the ``vence_prd`` hard macro of 1.2, implemented again from RTL for
+lower power on the workload, with the function, ports, pins, outline,
+floorplan, macro places and power grid of 1.2. ID reads 0x5052_4402 as in
+1.2, since the function's revision is unchanged. Every output port of the
+1.3 RTL equals that of the 1.2 RTL in every cycle of the twelve runs of the
+1.2 testbench (``make compare-rtl``), and the abstract's pins equal those of
+1.2 (``make check-abstract``).
+
+Changes against 1.2:
+
+- Clock gates and enables (specification, section 11.2): the detector's
+  magnitude stages, the refinement's CORDIC stages and inputs, and idle
+  gates on the select unit and the report queue, each with ``scan_en`` as
+  its test enable. The sequencer, the feedthrough, the SRAM bank and
+  read-data registers, the reset synchronizers and the register port are as
+  in 1.2.
+- A clock tree of buf_8 and buf_4 buffers, 200 um apart, with leaf clusters
+  of 80 um. Its cells draw 9.9 mW on the workload against 16.2 mW, and the
+  mean clk_dsp insertion at the slow corner is 2.82 ns against 3.56 ns.
+- Both SDC modes hold data nets to 1.263 ns of slew, which sign-off now
+  requires.
+- 35 groups of 16 spare cells (560 cells), fixed at the floorplan stage,
+  with the leaf buffer nearest each group at seven sinks or fewer
+  (integration notes, section 15).
+- The timing models are rebuilt. The shorter clock insertion moves every
+  port arc, by up to 1.3 ns at the slow corner (integration notes, section
+  6.3).
+- Power on the workload 43.43 mW against 50.17 mW, under the goal of
+  46.74 mW that the plan of measures set before any layout
+  (``runs/power12.rst``).
+
+Run and commit: run power-1 (``runs/power1.rst``) from the RTL, flow and
+goal of commit 71536bc, with the scan pin stage of commits d070ed6 and
+e6f5ae8, judged by the release run in ``runs/power1.rst`` (section 7). The
+plan of measures and the goal come from run power-1.2
+(``runs/power12.rst``).
+
+Open or known:
+
+- The SRAM clock lead is 0.760 ns routed at the slow corner (0.288 ns
+  fast), 43 ps below 1.2's and short of the plan's 0.9 ns. Hold at every
+  SRAM pin passes.
+- Stitching still places the scan pins beneath the chain ends, and a stage
+  after the ECO rounds returns them to their 1.2 places. A new placement
+  needs that stage again.
+- Mutant 95 of sign-off's draw survives and no run can catch it (test plan,
+  section 7.3). Mutant 103 is caught by the unit testbench, which sign-off
+  does not count, and mutant 97 changes no output.
+- The idle power (18.26 mW) and the service average (24.00 mW) are
+  estimates from the project's gate-level run of the database before the
+  scan pin stage.
+- The derate margin of integration notes section 6.1 was measured on 1.2
+  and not again on 1.3.
+
 1.2
 ===
 
