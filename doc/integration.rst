@@ -379,9 +379,9 @@ earlier and outputs change earlier, which the top's hold timing must allow.
    Resets         clk_dsp   recovery         1      +0.541        +0.541        +0.278        +0.278
    Resets         clk_dsp   removal          1      -0.542        -0.542        -0.280        -0.280
    Scan           cfg_clk   setup            2      +0.118        +0.118        +0.065        +0.065
-   Scan           cfg_clk   hold             2      -0.118        -0.118        -0.065        -0.065
-   Scan           cfg_clk   clock to output  2      -0.119        -0.115        -0.062        -0.060
-   Scan           clk_dsp   setup            32     +0.953        +0.654        +0.457        +0.317
+   Scan           cfg_clk   hold             2      -0.119        -0.118        -0.065        -0.065
+   Scan           cfg_clk   clock to output  2      -0.118        -0.115        -0.062        -0.060
+   Scan           clk_dsp   setup            32     +0.954        +0.655        +0.457        +0.318
    Scan           clk_dsp   hold             32     -0.954        -0.655        -0.457        -0.318
    Scan           clk_dsp   clock to output  32     -0.888        -0.613        -0.380        -0.299
    Clocks         cfg_clk   insertion, min   2      -0.152        -0.133        -0.074        -0.071
