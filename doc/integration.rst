@@ -604,45 +604,45 @@ clock passes that gate's enable to what it drives.
 
 .. table:: Spare groups and their nearest clock leaves (run power-1)
 
-   ========  ========  ========  ============================================  =====  =========
-   Group     x, um     y, um     Nearest leaf buffer                           Loads  Distance
-   ========  ========  ========  ============================================  =====  =========
-   spare_00  264.4     98.3      ``clkbuf_leaf_4_clk_dsp_regs``                5      380.7 um
-   spare_01  718.0     98.3      ``clkbuf_leaf_15_clk_dsp_regs``               7      275.4 um
-   spare_02  1171.6    98.3      ``clkbuf_2_3__f_u_control/root_clk[43]``      4      69.3 um
-   spare_03  1625.2    98.3      ``clkbuf_4_0_0_u_report_queue/_0763_``        5      7.9 um
-   spare_04  2078.8    98.3      ``clkbuf_leaf_32_u_refine/data_clk_regs``     7      21.9 um
-   spare_05  2532.4    98.3      ``clkbuf_3_4__f_u_refine/u_rotate/_2835_``    6      310.6 um
-   spare_06  2986.0    98.3      ``clkbuf_leaf_154_clk_dsp_regs``              4      583.8 um
-   spare_07  264.4     457.4     ``clock_split_2``                             4      88.9 um
-   spare_08  718.0     457.4     ``clkbuf_leaf_14_clk_dsp_regs``               5      9.8 um
-   spare_09  1171.6    457.4     ``clkbuf_2_0__f_u_sequencer/_1807_``          6      18.1 um
-   spare_10  1625.2    457.4     ``clkbuf_5_7__f_u_select/held_clk``           6      30.3 um
-   spare_11  2078.8    457.4     ``clkbuf_4_5__f_u_refine/_4162_``             4      8.9 um
-   spare_12  2532.4    457.4     ``clkbuf_3_7__f_u_refine/u_rotate/_2835_``    6      9.8 um
-   spare_13  2986.0    457.4     ``clkbuf_leaf_153_clk_dsp_regs``              4      321.3 um
-   spare_14  264.4     824.0     ``clkbuf_leaf_53_clk_dsp_regs``               7      26.8 um
-   spare_15  718.0     824.0     ``clock_leaf_4``                              1      64.8 um
-   spare_16  1171.6    824.0     ``clkbuf_4_3__f_u_ingress/_3372_``            5      21.6 um
-   spare_17  1625.2    824.0     ``clkbuf_leaf_91_clk_dsp_regs``               6      14.2 um
-   spare_18  2078.8    824.0     ``clkbuf_leaf_136_u_correlator/datapath_c``   7      45.5 um
-   spare_19  2532.4    824.0     ``clkbuf_3_4__f_u_refine/u_rotate/_2830_``    5      14.1 um
-   spare_20  2986.0    824.0     ``clkbuf_3_4_0_u_refine/u_rotate/_2834_``     6      404.3 um
-   spare_21  264.4     1186.9    ``clock_split_0``                             4      304.3 um
-   spare_22  718.0     1186.9    ``clkbuf_leaf_71_clk_dsp_regs``               7      67.7 um
-   spare_23  1171.6    1186.9    ``clkbuf_4_13__f_u_ingress/_3373_``           5      96.1 um
-   spare_24  1625.2    1186.9    ``clkbuf_leaf_23_u_correlator/datapath_cl``   5      24.0 um
-   spare_25  2078.8    1186.9    ``clkbuf_leaf_100_u_correlator/datapath_c``   5      22.6 um
-   spare_26  2532.4    1186.9    ``clkbuf_leaf_116_clk_dsp_regs``              5      36.8 um
-   spare_27  2986.0    1186.9    ``clkbuf_leaf_119_clk_dsp_regs``              7      316.4 um
-   spare_28  264.4     1546.0    ``clock_split_0``                             4      591.6 um
-   spare_29  718.0     1546.0    ``clkbuf_leaf_71_clk_dsp_regs``               7      317.1 um
-   spare_30  1171.6    1546.0    ``clkbuf_leaf_61_u_correlator/datapath_cl``   5      295.8 um
-   spare_31  1625.2    1546.0    ``clkbuf_leaf_65_u_correlator/datapath_cl``   7      30.9 um
-   spare_32  2078.8    1546.0    ``clkbuf_leaf_91_u_correlator/datapath_cl``   7      63.1 um
-   spare_33  2532.4    1546.0    ``clkbuf_leaf_117_clk_dsp_regs``              7      342.0 um
-   spare_34  2986.0    1546.0    ``clkbuf_leaf_119_clk_dsp_regs``              7      573.4 um
-   ========  ========  ========  ============================================  =====  =========
+   ========  ========  ========  =============================================  =====  =========
+   Group     x, um     y, um     Nearest leaf buffer                            Loads  Distance
+   ========  ========  ========  =============================================  =====  =========
+   spare_00  264.4     98.3      ``clkbuf_leaf_4_clk_dsp_regs``                 5      380.7 um
+   spare_01  718.0     98.3      ``clkbuf_leaf_15_clk_dsp_regs``                7      275.4 um
+   spare_02  1171.6    98.3      ``clkbuf_2_3__f_u_control/root_clk[43]``       4      69.3 um
+   spare_03  1625.2    98.3      ``clkbuf_4_0_0_u_report_queue/_0763_``         5      7.9 um
+   spare_04  2078.8    98.3      ``clkbuf_leaf_32_u_refine/data_clk_regs``      7      21.9 um
+   spare_05  2532.4    98.3      ``clkbuf_3_4__f_u_refine/u_rotate/_2835_``     6      310.6 um
+   spare_06  2986.0    98.3      ``clkbuf_leaf_154_clk_dsp_regs``               4      583.8 um
+   spare_07  264.4     457.4     ``clock_split_2``                              4      88.9 um
+   spare_08  718.0     457.4     ``clkbuf_leaf_14_clk_dsp_regs``                5      9.8 um
+   spare_09  1171.6    457.4     ``clkbuf_2_0__f_u_sequencer/_1807_``           6      18.1 um
+   spare_10  1625.2    457.4     ``clkbuf_5_7__f_u_select/held_clk``            6      30.3 um
+   spare_11  2078.8    457.4     ``clkbuf_4_5__f_u_refine/_4162_``              4      8.9 um
+   spare_12  2532.4    457.4     ``clkbuf_3_7__f_u_refine/u_rotate/_2835_``     6      9.8 um
+   spare_13  2986.0    457.4     ``clkbuf_leaf_153_clk_dsp_regs``               4      321.3 um
+   spare_14  264.4     824.0     ``clkbuf_leaf_53_clk_dsp_regs``                7      26.8 um
+   spare_15  718.0     824.0     ``clock_leaf_4``                               1      64.8 um
+   spare_16  1171.6    824.0     ``clkbuf_4_3__f_u_ingress/_3372_``             5      21.6 um
+   spare_17  1625.2    824.0     ``clkbuf_leaf_91_clk_dsp_regs``                6      14.2 um
+   spare_18  2078.8    824.0     ``clkbuf_leaf_136_u_correlator/datapath_clk``  7      45.5 um
+   spare_19  2532.4    824.0     ``clkbuf_3_4__f_u_refine/u_rotate/_2830_``     5      14.1 um
+   spare_20  2986.0    824.0     ``clkbuf_3_4_0_u_refine/u_rotate/_2834_``      6      404.3 um
+   spare_21  264.4     1186.9    ``clock_split_0``                              4      304.3 um
+   spare_22  718.0     1186.9    ``clkbuf_leaf_71_clk_dsp_regs``                7      67.7 um
+   spare_23  1171.6    1186.9    ``clkbuf_4_13__f_u_ingress/_3373_``            5      96.1 um
+   spare_24  1625.2    1186.9    ``clkbuf_leaf_23_u_correlator/datapath_clk``   5      24.0 um
+   spare_25  2078.8    1186.9    ``clkbuf_leaf_100_u_correlator/datapath_clk``  5      22.6 um
+   spare_26  2532.4    1186.9    ``clkbuf_leaf_116_clk_dsp_regs``               5      36.8 um
+   spare_27  2986.0    1186.9    ``clkbuf_leaf_119_clk_dsp_regs``               7      316.4 um
+   spare_28  264.4     1546.0    ``clock_split_0``                              4      591.6 um
+   spare_29  718.0     1546.0    ``clkbuf_leaf_71_clk_dsp_regs``                7      317.1 um
+   spare_30  1171.6    1546.0    ``clkbuf_leaf_61_u_correlator/datapath_clk``   5      295.8 um
+   spare_31  1625.2    1546.0    ``clkbuf_leaf_65_u_correlator/datapath_clk``   7      30.9 um
+   spare_32  2078.8    1546.0    ``clkbuf_leaf_91_u_correlator/datapath_clk``   7      63.1 um
+   spare_33  2532.4    1546.0    ``clkbuf_leaf_117_clk_dsp_regs``               7      342.0 um
+   spare_34  2986.0    1546.0    ``clkbuf_leaf_119_clk_dsp_regs``               7      573.4 um
+   ========  ========  ========  =============================================  =====  =========
 
 The groups in the strips above and below the SRAM columns and at the east
 and west ends of the channels lie 250 to 590 um from their nearest leaf, so

@@ -61,7 +61,7 @@ beside them. Runs are listed in `runs/index.rst`.
 | Global-route overflow | 0 at release | 0 | power-1, global route |
 | Static IR drop | 3% per rail | 0.10% (1.24 mV) (0.21%) | power-1, sign-off |
 | Current density | DC limits of the technology LEF | run on the final database with the release run | power-1, `scripts/check_current.py` |
-| Scan shift, four-state reset, feedthrough latency | every chain, no unknown control output, exactly two cycles | run on the final database with the release run | power-1, own checks |
+| Scan shift, four-state reset, feedthrough latency | every chain, no unknown control output, exactly two cycles | 17 of 17 chains (8,791 flops, at most 545 a chain, 70 spare flops outside), 0 unknowns, 136 of 136 bits | power-1, own checks |
 | DRC and LVS | clean | both pass (DRC without the kit's extra rules, as a release of this size) | power-1, sign-off |
 | Testbench, coverage, mutants | pass | 12 runs pass, 99.8% lines, 99.3% branches, mutants 100% of the draw and 85% in control logic | power-1, sign-off |
 | Every output against the 1.2 RTL | equal in every cycle | 12 of 12 runs equal | `make compare-rtl` |
