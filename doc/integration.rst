@@ -12,7 +12,7 @@ Vence-PRD integration notes
 
 ``vence_prd`` is a flat hard macro on IHP SG13G2 of 3235.68 um x 1617.84 um
 (5.235 mm2), with its origin at the lower left corner of the die. It contains
-eight 512x64 SRAMs and 60,161 standard cells (fill excluded) in release
+eight 512x64 SRAMs and 60,163 standard cells (fill excluded) in release
 1.3. Unless another run is named, the figures of sections 2 to 10, 12 and 14
 come from run close-2 of release 1.1 (with run close-3 built again from a
 fresh clone, and the same stage reports, netlist, LEF and timing models).
@@ -85,7 +85,7 @@ power-1.
    Setup slack, func, slow               +0.0045 ns   +0.107 ns
    Setup slack, shift, slow              +0.444 ns    +1.670 ns
    Hold slack, fast                      +0.021 ns    +0.067 ns
-   Standard cells, fill excluded         59,530       60,161
+   Standard cells, fill excluded         59,530       60,163
    Mean clk_dsp insertion, slow          3.557 ns     2.823 ns
    Mean clk_dsp insertion, fast          1.508 ns     1.163 ns
    SRAM clock lead, routed, slow         0.803 ns     0.760 ns

@@ -29,7 +29,7 @@ lines.
    eco-1a    n/a      GDS            -0.334    -14.067   +0.020     0         0 router markers  2,325,820   eco1
    eco-1b    n/a      GDS            -0.006    -0.006    +0.018     0         0 router markers  2,325,813   eco1
    eco-1     e23d0e5  sign-off       +0.0045   0         +0.021     0         0                 2,325,871   eco1
-   power-1   71536bc  GDS            +0.107    0         +0.067     0         0 router markers  2,302,630   power1
+   power-1   e6f5ae8  sign-off       +0.107    0         +0.067     0         0                 2,302,650   power1
    ========  =======  =============  ========  ========  =========  ========  ================  ==========  ===========
 
 The global route of each run that reached detailed routing is given below:

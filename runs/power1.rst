@@ -255,10 +255,34 @@ power-1.2.
 The service average is 0.228 of the workload's power and 0.772 of the idle
 power, as in run power-1.2.
 
-7 Release run
-=============
+7 Scan pin stage and release run
+================================
 
-The scan pin stage, the hand-off views of its database and the release run
-(``signoff run --release``) followed. This revision of the record was
-written while they ran.
+The scan pin stage (``8_pins``, 48 minutes under load beside CI) buffered
+the one driver over the data slew limit, moved the 34 scan pins to their
+1.2 places and rerouted the changed nets, with one antenna diode in two
+rounds and no router marker at the end. Its own report gives setup at
+-1.746 ns at the slow corner, on paths from ``scan_en`` into cfg_clk
+registers: unlike the ECO rounds, the stage does not set the ECO rounds'
+false path from ``scan_en``, which the flow leaves free and sign-off holds
+in each mode by case analysis. The hand-off views of its database were
+then built and copied to ``views/``.
 
+The checks that read the views and the final database passed: the abstract
+equals 1.2's in size, origin and all 480 pins with their 562 shapes (``make
+check-abstract``), every pin and arc of the models is in the 1.2 models
+(``make model-delta``), the four-state reset simulation judged 806 clock
+edges with no unknown control output, the scan shift simulation passed all
+17 chains with the 70 spare flops named outside them, full scan, the test
+enable of all 237 gates and the feedthrough's two stages on all 136 bits
+passed, and the spare check passed 37 of 37.
+
+``signoff run --release`` on the ``8_pins`` database ended SIGNOFF PASS:
+31 checks passed, and frozen, levels and faults did not apply. Its record
+check found all 20 figures within 2% of those that the run of section 4
+wrote to ``runs/signoff.csv``, the goals check passed with 43.43 mW against
+the goal of at most 46.74 mW, and the electrical check found no slew,
+capacitance or fanout miss at any corner. Against the ``7_eco`` database
+the figures are equal to the digits given, apart from two more cells
+(60,163) and 380 um more signal wire. The current density check on its
+IR output gave a worst ratio of 0.214 of the limit.

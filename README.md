@@ -55,12 +55,12 @@ beside them. Runs are listed in `runs/index.rst`.
 | Slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner | power-1, sign-off |
 | Search interval | at most 131,072/lanes cycles | 32,768 cycles at 4 lanes | bench `workload` |
 | Report latency | at most 48,000 cycles | 42,131 cycles | bench `workload` |
-| Placed cells | about 33,000 (planned size corrected to about 59,000) | 60,161 routed, fill excluded, 560 of them spare (59,530) | power-1, sign-off |
+| Placed cells | about 33,000 (planned size corrected to about 59,000) | 60,163 routed, fill excluded, 560 of them spare (59,530) | power-1, sign-off |
 | Utilization | 46% within one point | 45.7% (46.1%) | power-1, sign-off |
 | Outline | 2:1, long side east-west | die 3235.68 x 1617.84 um, as 1.2 | power-1 |
 | Global-route overflow | 0 at release | 0 | power-1, global route |
 | Static IR drop | 3% per rail | 0.10% (1.24 mV) (0.21%) | power-1, sign-off |
-| Current density | DC limits of the technology LEF | run on the final database with the release run | power-1, `scripts/check_current.py` |
+| Current density | DC limits of the technology LEF | worst 0.214 of the limit (0.336) | power-1, `scripts/check_current.py` |
 | Scan shift, four-state reset, feedthrough latency | every chain, no unknown control output, exactly two cycles | 17 of 17 chains (8,791 flops, at most 545 a chain, 70 spare flops outside), 0 unknowns, 136 of 136 bits | power-1, own checks |
 | DRC and LVS | clean | both pass (DRC without the kit's extra rules, as a release of this size) | power-1, sign-off |
 | Testbench, coverage, mutants | pass | 12 runs pass, 99.8% lines, 99.3% branches, mutants 100% of the draw and 85% in control logic | power-1, sign-off |
