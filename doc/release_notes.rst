@@ -43,7 +43,8 @@ Changes against 1.2:
 
 Run and commit: run power-1 (``runs/power1.rst``) from the RTL, flow and
 goal of commit 71536bc, with the scan pin stage of commits d070ed6 and
-e6f5ae8, judged by the release run in ``runs/power1.rst`` (section 7). The
+e6f5ae8, judged by the release run in ``runs/power1.rst`` (section 7),
+which ended SIGNOFF PASS with 31 checks. Release commit 55ca11d. The
 plan of measures and the goal come from run power-1.2
 (``runs/power12.rst``).
 

@@ -25,6 +25,7 @@ so the table names the commits.
 | 1.0 | the signed-off block | close-2 | a4bbfb6 | `git checkout a4bbfb6`, then `make signoff` |
 | 1.1 | 1.0 rebuilt from a fresh clone, with exact LATENCY tests | close-3 | 35a4977 | `git checkout 35a4977`, then `make signoff` |
 | 1.2 | 1.1 with BEAM_ENABLE, a functional ECO on the 1.1 final database | eco-1 | 9b63b18 | `git checkout 9b63b18`, then `make signoff` (1.1) and `make eco-signoff` |
+| 1.3 | the 1.2 function implemented again for lower power, with a data slew limit and spare cells | power-1 | 55ca11d | `git checkout 55ca11d`, then `make signoff SIGNOFF_FLAGS=--release` |
 
 Main holds release 1.3: a new implementation of the 1.2 function from RTL,
 for lower power on the workload, with a data slew limit and spare cells in
