@@ -144,7 +144,7 @@ read from `$PDK_ROOT` and the OpenROAD flow scripts' platform files from
 | `tests/` | model tests and the generated vectors (`tests/cases/`) |
 | `flow/` | Tcl flow by stage, constraints by mode (`flow/sdc/`) |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of 1.1 and 1.2, locked limits and open items |
+| `signoff/` | sign-off configuration of 1.3 and the locked limits |
 | `doc/` | specification, interface specification, integration notes, design review, test plan, release notes |
 | `runs/` | table of runs and their records |
-| `views/` | LEF abstract and Liberty models for integration: 1.1 in `views/`, 1.2 in `views/1.2/`, each built by its release commit |
+| `views/` | LEF abstract and Liberty models for integration: 1.3 in `views/`, 1.1 in `views/1.1/` and 1.2 in `views/1.2/`, each built by its release commit |
