@@ -110,7 +110,7 @@ flow-ci: place check-floorplan early
 # Function and project checks
 # ----------------------------------------------------------------------------
 
-.PHONY: model-test check-lanes unit-bench compare-rtl gate-bench check-gates function ci
+.PHONY: model-test check-lanes unit-bench compare-rtl port-tables gate-bench check-gates function ci
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -135,6 +135,16 @@ check-gates: $(BUILD)/2_floorplan.odb
 compare-rtl:
 	python3 scripts/compare_rtl.py
 	python3 -m pytest -q tests/test_compare_rtl.py
+
+# Port figures of the committed timing models, as the integration notes
+# give them (sections 5 and 6), and the generator's tests on bad models
+PORT_RUN ?= power-2
+
+port-tables:
+	python3 scripts/port_tables.py --model views/$(DESIGN)_CORNER.lib --run $(PORT_RUN) \
+	    --report build/port_tables.txt --doc doc/integration.rst \
+	    --load "$$(sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$$/\1/p' flow/sdc/func.sdc)"
+	python3 -m pytest -q tests/test_port_tables.py
 
 vectors:
 	python3 -m model.gen_cases

@@ -13,17 +13,19 @@ Vence-PRD integration notes
 ``vence_prd`` is a flat hard macro on IHP SG13G2 of 3235.68 um x 1617.84 um
 (5.235 mm2), with its origin at the lower left corner of the die. It contains
 eight 512x64 SRAMs and 60,163 standard cells (fill excluded) in release
-1.3. Unless another run is named, the figures of sections 2 to 10, 12 and 14
-come from run close-2 of release 1.1 (with run close-3 built again from a
-fresh clone, and the same stage reports, netlist, LEF and timing models).
-Release 1.3 keeps the pins, supplies, clocks, resets, scan ports and outline
-of 1.1 and 1.2. Its figures that differ are given below and in sections
-6.3, 6.4, 11 and 15, from run power-1. Section 13 lists what remains known
-about the block.
+1.3. Release 1.3 keeps the pins, supplies, clocks, resets, scan ports and
+outline of 1.1 and 1.2. Its figures are given below and in sections 5, 6,
+8 to 11, 14 and 15, from run power-1 and from run power-2, which rebuilt
+power-1 from a clean checkout with the same stage figures, the same views
+byte for byte and the same sign-off figures. Unless another run is named,
+the figures of sections 2 to 4, 7 and 12 come from run close-2 of release
+1.1 (with run close-3 built again from a fresh clone, and the same stage
+reports, netlist, LEF and timing models). Section 13 lists what remains
+known about the block.
 
 The views below are built by ``make handoff`` into ``build/handoff/`` from the
 final database, which the make variable ``FINAL_ODB`` names
-(``build/flow/7_eco.odb`` by default). The abstract and the two timing
+(``build/flow/8_pins.odb``, the scan pin stage's, by default). The abstract and the two timing
 models are also committed under ``views/``.
 
 .. table:: Hand-off views
@@ -180,30 +182,34 @@ its own tree from its pin on the south edge. The next table gives the mean
 clock arrival at the block's registers, from sign-off, and the spread of the
 insertion delay that the timing models carry on their clock pins.
 
-.. table:: Clock insertion delay (close-2)
+.. table:: Clock insertion delay (power-2)
 
    ========  ======  ============  ====================
    Clock     Corner  Mean at regs  Model, min to max
    ========  ======  ============  ====================
-   clk_dsp   slow    3.556 ns      2.436 to 3.609 ns
-   clk_dsp   typ     2.234 ns
-   clk_dsp   fast    1.508 ns      1.022 to 1.584 ns
-   cfg_clk   slow    0.934 ns      0.769 to 0.845 ns
-   cfg_clk   typ     0.596 ns
-   cfg_clk   fast    0.402 ns      0.345 to 0.377 ns
+   clk_dsp   slow    2.823 ns      1.916 to 2.899 ns
+   clk_dsp   typ     1.754 ns
+   clk_dsp   fast    1.163 ns      0.824 to 1.234 ns
+   cfg_clk   slow    0.785 ns      0.637 to 0.759 ns
+   cfg_clk   typ     0.491 ns
+   cfg_clk   fast    0.326 ns      0.272 to 0.327 ns
    ========  ======  ============  ====================
 
-The registers at the ports are clocked within 0.214 ns of the mean at every
+The mean arrival is sign-off's, and the model's range is that of the
+release 1.3 models as ``make port-tables`` writes it (section 6). The
+registers at the ports are clocked within 0.296 ns of the mean at every
 corner. The SRAM clock pins sit on an early branch of the clk_dsp tree, so
-that the read data reaches its registers in the same cycle. In the extraction
-of the routed layout they lead the read-data registers by 0.803 ns at the
-slow corner and 0.375 ns at the fast corner, which gives the low end of the
-model's clk_dsp range.
+that the read data reaches its registers in the same cycle. In the
+extraction of the routed layout they lead the read-data registers by
+0.760 ns at the slow corner and 0.288 ns at the fast corner, which gives
+the low end of the model's clk_dsp range. Release 1.1 (run close-2) had a
+mean clk_dsp arrival of 3.556 ns at the slow corner and a model range of
+2.436 to 3.609 ns.
 
 The model's check and clock-to-output figures count from the clock pin of the
 block, with the insertion delay inside them. A top that launches into the
 block from registers with little clock latency must add hold delay, since
-several inputs need data held up to 2.47 ns after the edge at the slow corner
+several inputs need data held up to 1.82 ns after the edge at the slow corner
 (section 6).
 
 6 Port timing
@@ -216,43 +222,50 @@ samples have 3.5 ns, the feedthrough and scan ports 3.9 ns, the reports
 40 ns period. The next table gives the port figures of the timing models,
 which count from the block's clock pin with a zero input slew, no derate and
 a 15 fF load. A setup or hold figure is the time that data must be stable
-before or after the clock edge at the block's pin.
+before or after the clock edge at the block's pin. Each range spans the
+pins of the group and their rise and fall arcs. The tables of this section
+and the model range of section 5 are written by ``make port-tables``
+(``scripts/port_tables.py``) from the committed release 1.3 models, which
+run power-2 rebuilt byte for byte. Section 6.3 gives each group's change
+against release 1.2. The reset pins are given in section 6.2, and
+``reg_addr[1:0]``, which the register port does not decode, carries no arc.
 
-.. table:: Port figures of the timing models (close-2)
+.. table:: Port figures of the timing models (power-2)
 
-   ==================  ========  ================  ================  ================  ================
-   Ports               Clock     Setup, slow       Hold, slow        Setup, fast       Hold, fast
-   ==================  ========  ================  ================  ================  ================
-   ``s_axis_tdata``    clk_dsp   -2.183 to -1.884  1.963 to 2.292    -1.022 to -0.904  0.933 to 1.059
-   ``s_axis_tuser``    clk_dsp   -2.075 to -1.952  2.029 to 2.181    -0.982 to -0.929  0.956 to 1.018
-   ``s_axis_tvalid``   clk_dsp   -1.797 to -1.711  1.977 to 2.160    -0.906 to -0.878  0.931 to 0.998
-   ``ft_in``           clk_dsp   -2.305 to -1.567  1.675 to 2.395    -1.009 to -0.730  0.759 to 1.046
-   ``rep_ready``       clk_dsp   -0.344 to -0.282  2.396 to 2.438    -0.351 to -0.317  1.047 to 1.060
-   ``scan_in[15:0]``   clk_dsp   -2.391 to -2.036  2.141 to 2.473    -1.076 to -0.869  0.898 to 1.116
-   ``reg_*`` inputs    cfg_clk   0.228 to 0.615    -0.330 to 0.081   0.072 to 0.214    -0.105 to 0.074
-   ``scan_in[16]``     cfg_clk   0.195 to 0.225    -0.117 to -0.113  0.063 to 0.066    -0.036 to -0.023
-   ==================  ========  ================  ================  ================  ================
+   =================  =======  ================  ================  ================  ================
+   Ports              Clock    Setup, slow       Hold, slow        Setup, fast       Hold, fast
+   =================  =======  ================  ================  ================  ================
+   ``s_axis_tdata``   clk_dsp  -1.591 to -1.243  1.322 to 1.694    -0.705 to -0.571  0.600 to 0.742
+   ``s_axis_tuser``   clk_dsp  -1.569 to -1.401  1.478 to 1.675    -0.700 to -0.631  0.658 to 0.736
+   ``s_axis_tvalid``  clk_dsp  -1.232 to -1.100  1.384 to 1.575    -0.589 to -0.548  0.632 to 0.701
+   ``ft_in``          clk_dsp  -1.638 to -0.945  1.052 to 1.738    -0.711 to -0.429  0.458 to 0.747
+   ``rep_ready``      clk_dsp  0.663 to 0.668    1.692 to 1.693    0.100 to 0.115    0.734 to 0.735
+   ``scan_in[15:0]``  clk_dsp  -1.734 to -1.405  1.510 to 1.817    -0.751 to -0.615  0.645 to 0.790
+   ``reg_*`` inputs   cfg_clk  0.324 to 0.522    -0.425 to 0.057   0.130 to 0.190    -0.160 to 0.043
+   ``scan_in[16]``    cfg_clk  0.312 to 0.341    -0.234 to -0.229  0.127 to 0.130    -0.100 to -0.088
+   =================  =======  ================  ================  ================  ================
 
 The clock-to-output figures of the models are given in the next table, in ns.
 
-.. table:: Clock to output of the timing models (close-2)
+.. table:: Clock to output of the timing models (power-2)
 
-   ==================  ========  ==============  ==============
-   Ports               Clock     Slow            Fast
-   ==================  ========  ==============  ==============
-   ``s_axis_tready``   clk_dsp   4.898 to 5.159  1.981 to 2.079
-   ``ft_out``          clk_dsp   4.481 to 5.575  1.945 to 2.524
-   ``rep_data``        clk_dsp   3.748 to 4.262  1.642 to 1.813
-   ``rep_valid``       clk_dsp   4.051 to 4.136  1.702 to 1.734
-   ``scan_out[15:0]``  clk_dsp   3.743 to 4.674  1.571 to 1.909
-   ``reg_ack``         cfg_clk   1.376 to 1.424  0.595 to 0.615
-   ``reg_rdata``       cfg_clk   1.338 to 1.527  0.574 to 0.640
-   ``scan_out[16]``    cfg_clk   1.409 to 1.463  0.601 to 0.623
-   ==================  ========  ==============  ==============
+   ==================  =======  ==============  ==============
+   Ports               Clock    Slow            Fast
+   ==================  =======  ==============  ==============
+   ``s_axis_tready``   clk_dsp  4.139 to 4.152  1.735 to 1.745
+   ``ft_out``          clk_dsp  3.888 to 4.850  1.651 to 2.060
+   ``rep_data``        clk_dsp  3.026 to 3.616  1.272 to 1.471
+   ``rep_valid``       clk_dsp  3.634 to 3.742  1.480 to 1.521
+   ``scan_out[15:0]``  clk_dsp  2.967 to 3.784  1.236 to 1.529
+   ``reg_ack``         cfg_clk  1.334 to 1.387  0.558 to 0.580
+   ``reg_rdata``       cfg_clk  1.181 to 1.404  0.495 to 0.572
+   ``scan_out[16]``    cfg_clk  1.283 to 1.329  0.538 to 0.555
+   ==================  =======  ==============  ==============
 
 The models are of func mode, in which ``scan_en`` and ``scan_mode`` are held
 at 0. Both appear as pins with their capacitance and no timing. The models
-also give the block's die area and its leakage (97.8 uW slow, 42.7 uW fast).
+also give the block's die area and its leakage (92.3 uW slow, 40.7 uW fast;
+release 1.1 97.8 and 42.7 uW).
 
 6.1 Derate
 ----------
@@ -273,31 +286,33 @@ stand for. The top adds the margin of the next table as clock uncertainty on
 the block's clock pins. An uncertainty set on a pin replaces that of its
 clock, so the value set is the clock's own uncertainty plus the margin. For
 an instance ``u_prd`` at the slow corner, clk_dsp then takes
-``set_clock_uncertainty -setup 0.523 [get_pins u_prd/clk_dsp]`` (0.261 ns of
-uncertainty and a margin of 0.262 ns) and
-``set_clock_uncertainty -hold 0.286 [get_pins u_prd/clk_dsp]`` (0.05 ns and
-0.236 ns). Each margin is the largest over the ports of its clock, so it is
-pessimistic by up to 0.09 ns for some ports.
+``set_clock_uncertainty -setup 0.525 [get_pins u_prd/clk_dsp]`` (0.261 ns of
+uncertainty and a margin of 0.264 ns) and
+``set_clock_uncertainty -hold 0.260 [get_pins u_prd/clk_dsp]`` (0.05 ns and
+0.210 ns). Each margin is the largest over the ports of its clock, so it is
+pessimistic by up to 0.11 ns for some ports.
 
-.. table:: Derate margin of the setup and hold arcs (release 1.2, run eco-1)
+.. table:: Derate margin of the setup and hold arcs (release 1.3, run power-2)
 
    ========  ===========  ==========  ===========  ==========
    Clock     Setup, slow  Hold, slow  Setup, fast  Hold, fast
    ========  ===========  ==========  ===========  ==========
-   clk_dsp   0.262 ns     0.236 ns    0.102 ns     0.102 ns
-   cfg_clk   0.085 ns     0.085 ns    0.036 ns     0.036 ns
+   clk_dsp   0.264 ns     0.210 ns    0.105 ns     0.088 ns
+   cfg_clk   0.078 ns     0.078 ns    0.032 ns     0.032 ns
    ========  ===========  ==========  ===========  ==========
 
-The figures were measured by ``make eco-derate`` on the release 1.2 database
-of run eco-1, and the same run on the release 1.1 database gave the same
-margins within 1 ps. It times every port figure in flat timing with and
-without the derate, and in the models under the SDC's derate, and writes them
-by port group to ``build/eco/handoff/checks/derate.rpt``. For example, the
-setup arc of ``rep_ready`` (rising) against clk_dsp at the slow corner is
--0.337 ns in the model and in flat timing without derate, and -0.074 ns in
-flat timing with it. The clock to output of ``ft_out[110]`` at the slow
-corner is 5.581 ns without derate, 5.860 ns in flat timing with the derate
-and 5.859 ns in the model under it.
+The figures were measured by ``make derate-table`` on the release 1.3
+database of run power-2, whose models equal the committed ones. It times
+every port figure in flat timing with and without the derate, and in the
+models under the SDC's derate, and writes them by port group to
+``build/handoff/checks/derate.rpt``. For example, the setup arc of
+``rep_ready`` (rising) against clk_dsp at the slow corner is 0.668 ns in the
+model and in flat timing without derate, and 0.932 ns in flat timing with
+it. The clock to output of ``ft_out[7]`` at the slow corner is 4.864 ns
+without derate in that report, 5.107 ns in flat timing with the derate and
+5.107 ns in the model under it. Release 1.2 had margins of 0.262, 0.236,
+0.102 and 0.102 ns on clk_dsp and 0.085, 0.085, 0.036 and 0.036 ns on
+cfg_clk (``make eco-derate`` on the eco-1 database).
 
 6.2 Reset pins
 --------------
@@ -308,7 +323,7 @@ arcs against clk_dsp and against cfg_clk, whose copy of the clk_dsp reset
 clears the acknowledge synchronizer, and ``rst_cfg_n`` has arcs against
 cfg_clk. ``write_timing_model`` writes a recovery check as a setup arc, and
 writes no removal arc because the functional SDC takes the hold checks of the
-resets away. The session that writes each release 1.2 model therefore times
+resets away. The session that writes each model from release 1.2 on times
 both checks again, in the way that the tool times its other arcs, and
 rewrites the arcs of the reset pins. The release 1.1 models carry the setup
 arcs only.
@@ -320,18 +335,22 @@ lies inside the block (pin to synchronizer flop and the flop's recovery
 time), as the model sessions of ``make handoff`` log them in
 ``build/handoff/logs/``.
 
-.. table:: Reset arcs of the release 1.2 models (run eco-1)
+.. table:: Reset arcs of the release 1.3 models (run power-2)
 
    =============  ========  ======  ========  =======  =========  ============
    Pin            Clock     Corner  Recovery  Removal  Insertion  Inside block
    =============  ========  ======  ========  =======  =========  ============
-   ``rst_dsp_n``  clk_dsp   slow    -2.956    2.992    3.321      0.365
-   ``rst_dsp_n``  cfg_clk   slow    -0.397    0.435    0.769      0.373
-   ``rst_cfg_n``  cfg_clk   slow    -0.390    0.426    0.773      0.383
-   ``rst_dsp_n``  clk_dsp   fast    -1.287    1.302    1.436      0.148
-   ``rst_dsp_n``  cfg_clk   fast    -0.199    0.214    0.349      0.149
-   ``rst_cfg_n``  cfg_clk   fast    -0.201    0.214    0.351      0.150
+   ``rst_dsp_n``  clk_dsp   slow    -2.415    2.450    2.785      0.370
+   ``rst_dsp_n``  cfg_clk   slow    -0.317    0.357    0.696      0.379
+   ``rst_cfg_n``  cfg_clk   slow    -0.299    0.335    0.699      0.400
+   ``rst_dsp_n``  clk_dsp   fast    -1.009    1.023    1.158      0.149
+   ``rst_dsp_n``  cfg_clk   fast    -0.153    0.168    0.304      0.151
+   ``rst_cfg_n``  cfg_clk   fast    -0.148    0.163    0.305      0.156
    =============  ========  ======  ========  =======  =========  ============
+
+In the release 1.2 models (run eco-1), ``rst_dsp_n`` had a recovery arc of
+-2.956 ns and a removal arc of 2.992 ns against clk_dsp at the slow corner,
+with 3.321 ns of insertion and 0.365 ns inside the block.
 
 All figures are in ns. The release is synchronized inside the block, so the
 block's own SDC sets no removal requirement and bounds the path from the pin
@@ -341,9 +360,9 @@ latency. A top that constrains its reset in the same way, with
 the removal arcs with the false path. Its bound then ends on a recovery arc,
 which counts the insertion delay as time gained, so the bound must be reduced
 by the insertion delay of the table. For example, a bound of 8.695 ns to
-``rst_dsp_n`` is written as 5.374 ns (8.695 ns less 3.321 ns) at the slow
-corner, which leaves the top's path 8.330 ns (8.695 ns less the 0.365 ns
-inside the block).
+``rst_dsp_n`` is written as 5.910 ns (8.695 ns less 2.785 ns) at the slow
+corner in release 1.3, which leaves the top's path 8.325 ns (8.695 ns less
+the 0.370 ns inside the block).
 
 6.3 Model changes in release 1.3
 --------------------------------
@@ -419,15 +438,16 @@ domain.
 8 Scan
 ======
 
-Every flop is a scan flop, and the 8,775 flops form 17 chains. The next table
-gives the chains.
+Every flop is a scan flop. In release 1.3 the 8,791 flops of the function
+form 17 chains, and the 70 spare flops (section 15) stand outside them,
+with their clock and scan pins tied low. The next table gives the chains.
 
-.. table:: Scan chains (close-2)
+.. table:: Scan chains (power-2)
 
    ==========  ========  =====================  ================
    Chains      Clock     Ports                  Flops per chain
    ==========  ========  =====================  ================
-   0 to 15     clk_dsp   ``scan_in[15:0]``,     543 or 544
+   0 to 15     clk_dsp   ``scan_in[15:0]``,     544 or 545
                          ``scan_out[15:0]``
    16          cfg_clk   ``scan_in[16]``,       84
                          ``scan_out[16]``
@@ -438,9 +458,10 @@ both clocks at 25 MHz. ``scan_en`` selects the scan input of every flop and
 opens every clock gate. ``scan_mode`` bypasses the reset synchronizers, so
 that the reset pins drive the flops directly, and must be held still while
 shifting. Both are held at 0 in func mode. The scan shift simulation of the
-final netlist passed all 17 chains in run close-2. In release 1.2 the 16 new
-flops lengthen chain 4 to 551 flops and chains 7 and 8 to 547, and the scan
-shift simulation passed all 17 chains in run eco-1.
+final netlist passed all 17 chains in run power-2, chains 5, 10 and 15
+holding 545 flops. Release 1.1 had 8,775 flops in chains of 543 or 544
+(run close-2), and in release 1.2 the 16 new flops lengthened chain 4 to
+551 flops and chains 7 and 8 to 547 (run eco-1).
 
 9 Feedthrough
 =============
@@ -448,8 +469,9 @@ shift simulation passed all 17 chains in run eco-1.
 The 136-bit downlink sample bus enters on ``ft_in`` at the west edge and
 leaves on ``ft_out`` at the east edge after exactly two clk_dsp cycles. The
 two register stages stand in the west and east edge strips and are not
-reset. All 136 bits passed exactly two flops in run close-2. The bus is
-timed like any other clk_dsp port, with a 3.9 ns budget on each side.
+reset. All 136 bits passed exactly two flops in runs close-2 and power-2.
+The bus is timed like any other clk_dsp port, with a 3.9 ns budget on each
+side.
 
 10 IR drop
 ==========
@@ -457,9 +479,11 @@ timed like any other clk_dsp port, with a 3.9 ns budget on each side.
 The static IR-drop limit is 3% of the supply on each rail, and the drops of
 the block and of the levels above it add. The block takes 1% of it (12 mV at
 1.2 V) as its share, which leaves 2% for the chip grid and package. Fed at its
-TopMetal1 supply pins, the block dropped 2.47 mV (0.21%) on VDD and 1.43 mV
-(0.12%) on VSS on the workload in run close-2. The worst supply segment
-carried 0.336 of the DC current limit of the technology LEF.
+TopMetal1 supply pins, the block dropped 1.24 mV (0.10%) on VDD and 1.15 mV
+(0.10%) on VSS on the workload in run power-2 (release 1.3). The worst
+supply segment, on Metal1, carried 0.214 of the DC current limit of the
+technology LEF. Release 1.1 dropped 2.47 mV (0.21%) on VDD and 1.43 mV
+(0.12%) on VSS, with a worst segment at 0.336 of the limit (run close-2).
 
 11 Power
 ========
@@ -501,7 +525,10 @@ service average derived from it. Both are estimates, not sign-off figures.
    ==================================  =========  =========
 
 The service average weights the workload's power by the 22.8% of cycles
-that search and the idle power by the rest.
+that search and the idle power by the rest. The 1.3 figures come from the run
+on the final database of run power-2 (the scan pin stage's), which gave
+the same figures to the digits given as the run of power-1 on the ECO
+rounds' database.
 
 12 Registers
 ============
@@ -524,10 +551,7 @@ points below are known and bear on integration.
   Hold at every SRAM pin passes at every corner in sign-off, and the lead
   stays short of the plan's 0.9 ns.
 - The timing models carry no derate, and the top adds the margin of
-  section 6.1 to their setup and hold arcs. The margin figures of that
-  section were measured on release 1.2 and not again on 1.3.
-- The port figures of sections 5 and 6 are those of close-2. Section 6.3
-  gives the change of each port group in release 1.3.
+  section 6.1 to their setup and hold arcs.
 - The release 1.1 models give the release of each reset as a setup arc and
   carry no removal arc. Later models carry both (section 6.2).
 - The saturation of the 24-bit interval count after 2^24 cycles without a
@@ -553,17 +577,19 @@ and sign-off's output, and fails if any part fails or cannot run.
 - The hand-off netlist equals the one that sign-off wrote from the same
   database and compared, and the hand-off parasitics equal sign-off's.
 
-On run close-2, the comparison gave the figures of the next table. Each
-corner has 439 setup, 436 hold and 504 clock-to-output figures.
+On run power-2 (release 1.3), the comparison gave the figures of the next
+table. Each corner has 439 setup, 436 hold and 504 clock-to-output figures.
+On run close-2 (release 1.1) the worst figures were 0.01 ps for setup and
+hold and -1.8 ps for clock to output.
 
-.. table:: Models against flat timing (close-2)
+.. table:: Models against flat timing (power-2)
 
-   ======  ===================  ===================  =========================
+   ======  ===================  ===================  ============================
    Corner  Setup, worst         Hold, worst          Clock to output, worst
-   ======  ===================  ===================  =========================
-   slow    0.01 ps              0.01 ps              -1.8 ps (``rep_data[46]``)
-   fast    -0.01 ps             -0.01 ps             -1.8 ps (``rep_data[29]``)
-   ======  ===================  ===================  =========================
+   ======  ===================  ===================  ============================
+   slow    -0.01 ps             0.01 ps              -1.6 ps (``reg_rdata[10]``)
+   fast    0.00 ps              -0.01 ps             -1.6 ps (``reg_rdata[10]``)
+   ======  ===================  ===================  ============================
 
 ``make check-views`` adds three checks of the later releases and fails at
 the end if any part failed.
@@ -579,7 +605,16 @@ the end if any part failed.
 - Each port group's change in the models against release 1.2, with every
   pin and arc in both (section 6.3). ``make model-delta`` runs it alone.
 
-The view checks run on the final database of run power-1 with its release run (``runs/power1.rst``, section 7).
+``make port-tables``, in CI, writes the port and clock-to-output tables of
+section 6 from the committed models and fails unless this document holds
+them to the character. It also fails on a missing or unreadable model, on
+models whose pins differ between corners and on an input group without its
+setup or hold arcs; ``tests/test_port_tables.py`` shows each of these
+failing on a changed copy of the models or of this document.
+
+The view checks ran on the final database of run power-1 with its release
+run (``runs/power1.rst``, section 7), and again, all passing, on that of
+run power-2 (``runs/power2.rst``).
 
 15 Spare cells
 ==============

@@ -60,10 +60,18 @@ Open or known:
   section 7.3). Mutant 103 is caught by the unit testbench, which sign-off
   does not count, and mutant 97 changes no output.
 - The idle power (18.26 mW) and the service average (24.00 mW) are
-  estimates from the project's gate-level run of the database before the
-  scan pin stage.
-- The derate margin of integration notes section 6.1 was measured on 1.2
-  and not again on 1.3.
+  estimates from the project's gate-level run, not sign-off figures.
+
+After the release, run power-2 (``runs/power2.rst``) rebuilt 1.3 with
+``make signoff`` from a clean checkout of commit 31c66ee, whose flow,
+constraint, sign-off and view files are those of 55ca11d. It reproduced
+every stage figure of power-1 and the abstract and both timing models byte
+for byte, and ended SIGNOFF PASS with 31 checks. On its database the
+integration notes now give the release 1.3 clock insertion, port figures,
+derate margins, reset arcs, scan chains, IR drop and view comparison
+(sections 5, 6, 8, 10 and 14), where 1.3 was released with the derate
+margins of 1.2 and the port tables of 1.1, and the idle run on the final
+database gave the figures above.
 
 1.2
 ===

@@ -30,6 +30,7 @@ lines.
    eco-1b    n/a      GDS            -0.006    -0.006    +0.018     0         0 router markers  2,325,813   eco1
    eco-1     e23d0e5  sign-off       +0.0045   0         +0.021     0         0                 2,325,871   eco1
    power-1   e6f5ae8  sign-off       +0.107    0         +0.067     0         0                 2,302,650   power1
+   power-2   31c66ee  sign-off       +0.107    0         +0.067     0         0                 2,302,650   power2
    ========  =======  =============  ========  ========  =========  ========  ================  ==========  ===========
 
 The global route of each run that reached detailed routing is given below:
@@ -45,6 +46,7 @@ inside the detector, from the global routes and from the detailed routes.
    close-2   0         254,671                 240,269                   1,030,968              718,822
    close-3   0         254,671                 240,269                   1,030,968              718,822
    power-1   0         187,078                 173,278                   1,040,119              725,014
+   power-2   0         187,078                 173,278                   1,040,119              725,014
    ========  ========  ======================  ========================  =====================  =======================
 
 Run close-3 rebuilt the block from a fresh clone and reproduced close-2 in
@@ -63,3 +65,7 @@ Run power-1.2 is an analysis of the eco-1 database and its sign-off outputs,
 not a flow run (``power12.rst``). It gives the power by unit, class, clock
 tree level and gate, the cost of the data slew limit, the idle power and
 the plan of measures from which the release 1.3 power goal is set.
+
+Run power-2 rebuilt release 1.3 from a clean checkout with ``make
+signoff`` and reproduced power-1 in every stage figure, its views byte for
+byte and its sign-off figures (``power2.rst``).

@@ -45,6 +45,9 @@ result unit-bench $?
 make compare-rtl > build/ci/compare-rtl.log 2>&1
 result compare-rtl $?
 
+make port-tables > build/ci/port-tables.log 2>&1
+result port-tables $?
+
 # Flow through placement, floorplan check and early sign-off
 make place > build/ci/place.log 2>&1
 result place $?

@@ -46,7 +46,7 @@ beside them. Runs are listed in `runs/index.rst`.
 | clk_dsp setup, slow corner | 8.695 ns (115 MHz), no negative slack | +0.107 ns in func (+0.0045), +1.670 ns in shift (+0.444) | power-1, sign-off |
 | Hold, every corner | no negative slack | +0.067 ns at the fast corner (+0.021), +0.136 ns typical, +0.214 ns slow | power-1, sign-off |
 | Power on the workload | at most 46.74 mW, the goal set from the plan of measures before any layout | 43.43 mW, 9.92 mW in the clock network (50.17, 16.21) | power-1, sign-off |
-| Idle power and service average | reported as estimates | idle 18.26 mW (21.91), service average 24.00 mW (28.35), both estimates | power-1, `make idle-power` |
+| Idle power and service average | reported as estimates | idle 18.26 mW (21.91), service average 24.00 mW (28.35), both estimates | power-1 and power-2, `make idle-power` |
 | Data slew | at most 1.263 ns on data nets in both modes | no miss at any corner | power-1, sign-off |
 | Spare cells | about 1%, spread, fixed, leaf nearest each group at most 7 sinks | 560 cells (0.93%) in 35 groups, nearest leaves at 1 to 7 sinks | power-1, `scripts/check_spares.py` |
 | Pins and abstract | as 1.2 | every pin equal to 1.2's | power-1, `make check-abstract` |
@@ -88,6 +88,13 @@ which ran before the views were copied. The abstract check also found the
 (`flow/pins_eco.tcl`) buffers the net and returns the scan pins, and the
 release run judged its database (`runs/power1.rst`, section 7).
 
+Run power-2 (`runs/power2.rst`) rebuilt release 1.3 with `make signoff`
+from a clean checkout on a new machine in 129 minutes. It reproduced every
+stage figure of power-1, the abstract and both timing models byte for byte,
+and ended SIGNOFF PASS with 31 checks and 43.43 mW on the workload, the own
+checks passing. A fresh clone of the same commit passed CI (`.ci/run`, 10
+of 10 steps) with an empty HOME in 13 minutes beside that run.
+
 Releases 1.1 and 1.2 are rebuilt from their release commits (table
 above).
 
@@ -103,9 +110,7 @@ Known and open (release notes, test plan):
   slew repair; the flow's stitching still places scan pins at the chain
   ends, so a new placement moves them again until that stage runs.
 - The idle and service-average figures are estimates from an own
-  gate-level run of the database before the scan pin stage.
-- CI ran in 27 minutes while layouts shared the machine, over its 20-minute
-  aim.
+  gate-level run, not sign-off figures.
 
 ## Tools
 
@@ -119,10 +124,11 @@ read from `$PDK_ROOT` and the OpenROAD flow scripts' platform files from
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, lane check, unit testbench, RTL comparison, gate testbench, testbench, coverage and mutants, the flow through placement, floorplan and gate checks and early sign-off |
+| `make ci` | the test command: model tests, lane check, unit testbench, RTL comparison, port tables, gate testbench, testbench, coverage and mutants, the flow through placement, floorplan and gate checks and early sign-off |
 | `make vectors` | regenerates `tests/cases/` from the model (the revision 2 cases in `tests/cases/eco/`, which the testbench reads, and the 1.1 cases) |
 | `make unit-bench` | runs the sequencer's unit testbench on the RTL and on the mutants listed in `tests/cases/sequencer_mutants.txt` |
 | `make compare-rtl` | runs the 1.2 RTL and the current RTL side by side on the twelve runs and compares every output port in every cycle |
+| `make port-tables` | writes the port figures of the committed timing models by port group and fails unless the integration notes hold them as written |
 | `make gate-bench` | runs the gate testbench on the RTL and on the mutants in `tests/cases/gate_mutants.txt` |
 | `make check-gates` | checks the test enable of every clock gate and the sequencer's clocks in the scan-replaced netlist |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving its database in `build/flow/` |
@@ -132,6 +138,7 @@ read from `$PDK_ROOT` and the OpenROAD flow scripts' platform files from
 | `make unit-map` | draws the placed cells by unit (`build/flow/3_place_units.png`) |
 | `make handoff` | builds the hand-off views from the final database into `build/handoff/`: GDS, LEF, netlist, SPEF at slow and fast, Liberty at slow and fast, SDC by mode |
 | `make check-views` | compares the committed views with the database and with flat timing, the netlist and SPEF with sign-off's, the reset arcs, the abstract's pins with 1.2's and the models with 1.2's by port group |
+| `make derate-table` | times every port figure in flat timing with and without the SDC's derates and in the models under them, and writes the derate margin by port group |
 | `make update-views` | copies the built LEF and Liberty models into `views/` |
 
 ## Contents
