@@ -21,6 +21,12 @@ set ::clock_tree_built 1
 read_constraints flow/sdc/func.sdc
 set_dont_use $dont_use
 
+# Scan enable setup paths exist only in shift, at 40 ns, as in the ECO
+# rounds. The stage's report then times the func paths that sign-off times
+# in func mode, where scan_en is held at 0; nothing in the stage is driven
+# by setup slack, so the database does not depend on it.
+set_false_path -setup -from [get_ports scan_en]
+
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
