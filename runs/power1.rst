@@ -265,7 +265,9 @@ rounds and no router marker at the end. Its own report gives setup at
 -1.746 ns at the slow corner, on paths from ``scan_en`` into cfg_clk
 registers: unlike the ECO rounds, the stage does not set the ECO rounds'
 false path from ``scan_en``, which the flow leaves free and sign-off holds
-in each mode by case analysis. The hand-off views of its database were
+in each mode by case analysis. From commit 114a8b3 the stage sets it, and
+its report reads as the ECO rounds' on the same database (``power2.rst``,
+section 6). The hand-off views of its database were
 then built and copied to ``views/``.
 
 The checks that read the views and the final database passed: the abstract

@@ -59,9 +59,9 @@ power-2, to the digits given there:
 - the 512 read-data nets 187,078 um in the global route and 173,278 um
   routed, the detector's nets 1,040,119 and 725,014 um.
 
-The scan pin stage's own report again gives setup at -1.746 ns at the slow
+The scan pin stage's own report again gave setup at -1.746 ns at the slow
 corner on the paths from ``scan_en`` that sign-off holds by case analysis
-(``power1.rst``, section 7). The router's last pass in the detailed route
+(``power1.rst``, section 7); section 6 gives its rerun. The router's last pass in the detailed route
 counted no violation and the antenna checks of each stage found no net or
 pin violation, and the DRC and antenna reports of the detailed route, both
 ECO rounds and the scan pin stage are empty.
@@ -114,7 +114,9 @@ passed 37 of 37, with the leaf nearest each group at 1 to 7 loads.
 A fresh clone of commit 31c66ee ran ``.ci/run`` with an empty HOME and an
 environment holding only the paths of the tools and kits. All 10 steps
 passed in 13 minutes 13 seconds, beside placement, the clock tree and
-global route of power-2.
+global route of power-2. A fresh clone of commit 0717924, which adds ``make
+port-tables`` to CI, passed all 11 steps in 13 minutes 1 second on an
+otherwise idle machine.
 
 5 Views, derate and idle power
 ==============================
@@ -149,7 +151,25 @@ written by ``make port-tables`` from the committed models, which power-2
 rebuilt byte for byte, and the target fails if the notes do not hold them
 as written.
 
-6 Not run
+6 Scan pin stage report
+=======================
+
+Commit 114a8b3 gives the scan pin stage the ECO rounds' setup false path
+from ``scan_en``, whose paths exist only in shift mode at 40 ns, with its
+reason beside it. Nothing in the stage is driven by setup slack. ``make
+signoff`` then ran the stage again (17 minutes), the hand-off views,
+sign-off and the own checks. The stage's database has the checksum of the
+first run, its DEF and netlist are equal byte for byte, its SPEF differs
+only in the date line, and its GDS has the same size (its bytes were not
+compared). Its report now reads setup +0.107 ns and hold +0.214 ns at the
+slow corner and +2.784 and +0.067 ns at the fast one, as the ECO rounds
+do, with no router marker and the worst clock-pin slew 131.5 ps. The
+``make signoff`` run ended SIGNOFF PASS with 31 checks, the rebuilt check
+finding the views equal to the committed ones, the record check 20 of 20
+and the same figures as section 3, and the own checks passed; it took 33
+minutes.
+
+7 Not run
 =========
 
 ``signoff run --release`` was not run on the power-2 database; release 1.3

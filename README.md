@@ -92,8 +92,8 @@ Run power-2 (`runs/power2.rst`) rebuilt release 1.3 with `make signoff`
 from a clean checkout on a new machine in 129 minutes. It reproduced every
 stage figure of power-1, the abstract and both timing models byte for byte,
 and ended SIGNOFF PASS with 31 checks and 43.43 mW on the workload, the own
-checks passing. A fresh clone of the same commit passed CI (`.ci/run`, 10
-of 10 steps) with an empty HOME in 13 minutes beside that run.
+checks passing. Fresh clones passed CI (`.ci/run`) with an empty HOME in
+13 minutes, beside that run and again on an idle machine.
 
 Releases 1.1 and 1.2 are rebuilt from their release commits (table
 above).
