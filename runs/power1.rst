@@ -49,13 +49,13 @@ mode unless named.
 
 .. table:: Stage figures of power-1
 
-   =====================  ======  =========  ==========  ============  ==================
-   Stage                  Cells   Setup WNS  Hold, slow  Hold, fast    SRAM lead, slow
-   =====================  ======  =========  ==========  ============  ==================
-   Clock tree             59,631  +0.111     +0.186      +0.082        0.873 ns
-   Global route, repaired 60,012  -0.052     +0.117      +0.031        0.726 ns
-   Finishing (extracted)  60,043  +0.140     +0.097      +0.028        0.760 ns
-   =====================  ======  =========  ==========  ============  ==================
+   ======================  ======  =========  ==========  ============  ==================
+   Stage                   Cells   Setup WNS  Hold, slow  Hold, fast    SRAM lead, slow
+   ======================  ======  =========  ==========  ============  ==================
+   Clock tree              59,631  +0.111     +0.186      +0.082        0.873 ns
+   Global route, repaired  60,012  -0.052     +0.117      +0.031        0.726 ns
+   Finishing (extracted)   60,043  +0.140     +0.097      +0.028        0.760 ns
+   ======================  ======  =========  ==========  ============  ==================
 
 The clock tree's mean insertion delay at the slow corner is 3.04 ns after the
 tree and 2.82 ns routed, against 3.72 and 3.56 ns in 1.2. Its 2,467 buffers
