@@ -31,23 +31,46 @@ module prd_reg_port (
     logic        cross_req;
     logic        release_wait;
     logic        ack_seen;
-    logic        ack_sync_rst_n;
     logic        dsp_ack;
     logic        load_request;
+    logic        handshake_done;
+    logic        dsp_reset_hit;
     logic [31:0] read_hold;
-
-    // A clk_dsp reset also clears the acknowledge synchronizer, so that an
-    // acknowledge cut short by that reset is never taken as complete.
-    assign ack_sync_rst_n = cfg_rst_n & cfg_dsp_rst_n;
 
     prd_sync u_ack_sync (
         .clk   (cfg_clk),
-        .rst_n (ack_sync_rst_n),
+        .rst_n (cfg_rst_n),
         .d     (dsp_ack),
         .q     (ack_seen)
     );
 
-    assign load_request = reg_req & ~cross_req & ~release_wait & ~reg_ack & ~ack_seen;
+    assign load_request   = reg_req & ~cross_req & ~release_wait & ~reg_ack & ~ack_seen;
+    assign handshake_done = release_wait & ~ack_seen;
+
+    // A clk_dsp reset clears the acknowledge, so the fall of ack_seen alone
+    // does not show that the access still stands: the reset may have undone
+    // a write or the access may not have been performed since the reset.
+    // cfg_dsp_rst_n, the cfg_clk copy of rst_dsp_n, falls at once with the
+    // reset and rises at the second cfg_clk edge after it ends, so it is low
+    // at one edge at least. Only two flops take it as data, and every value
+    // that either settles to leaves the handshake consistent:
+    // - dsp_reset_hit records a reset seen while a request is in flight,
+    //   until the next request is loaded;
+    // - reg_ack rises at the end of the handshake only with no reset
+    //   recorded and none asserted at that edge.
+    // Otherwise the handshake ends without reg_ack, and with reg_req still
+    // high the request is loaded and carried across again. clk_dsp then
+    // serves it once its reset has ended. A request whose reg_ack has risen
+    // is complete, and a later reset neither repeats it nor lowers reg_ack.
+    always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            dsp_reset_hit <= 1'b0;
+        end else if (load_request) begin
+            dsp_reset_hit <= 1'b0;
+        end else if ((cross_req || release_wait) && !cfg_dsp_rst_n) begin
+            dsp_reset_hit <= 1'b1;
+        end
+    end
 
     // Handshake
     always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
@@ -61,9 +84,9 @@ module prd_reg_port (
             end else if (cross_req && ack_seen) begin
                 cross_req    <= 1'b0;
                 release_wait <= 1'b1;
-            end else if (release_wait && !ack_seen) begin
+            end else if (handshake_done) begin
                 release_wait <= 1'b0;
-                reg_ack      <= 1'b1;
+                reg_ack      <= ~dsp_reset_hit & cfg_dsp_rst_n;
             end else if (reg_ack && !reg_req) begin
                 reg_ack <= 1'b0;
             end
@@ -85,7 +108,7 @@ module prd_reg_port (
     always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             reg_rdata <= '0;
-        end else if (release_wait && !ack_seen) begin
+        end else if (handshake_done) begin
             reg_rdata <= read_hold;
         end
     end

@@ -176,21 +176,36 @@ module prd_sequencer (
     // Report latency
     // ------------------------------------------------------------------------
 
-    // Start times are taken from a wrapping cycle count, so a beam whose last
-    // report leaves more than 2^24 cycles after its start reads short.
+    // Start times are taken from a wrapping 24-bit cycle count. Each start
+    // time carries the number of times that the count has wrapped since it
+    // was taken, saturating at 2, so that an elapsed time of 2^24 cycles or
+    // more is told apart from a shorter one and LATENCY saturates.
     logic [23:0] now;
+    logic        now_wraps;
     logic [23:0] start_time [8];
+    logic [1:0]  start_wraps [8];
     logic [23:0] queued_start [8];
+    logic [1:0]  queued_wraps [8];
     logic [2:0]  queued_head;
     logic [2:0]  queued_tail;
     logic        last_leaves;
     logic        leave_valid;
     logic [23:0] leave_time;
     logic [23:0] leave_start;
+    logic [1:0]  leave_wraps;
+    logic [24:0] leave_difference;
+    logic        leave_saturates;
     logic        elapsed_valid;
     logic [23:0] elapsed;
 
     assign last_leaves = rep_valid & rep_ready & rep_last;
+
+    // The count wraps at the edge at which it holds 2^24 - 1
+    assign now_wraps = now == '1;
+
+    function automatic logic [1:0] add_wrap(input logic [1:0] wraps);
+        return (now_wraps && wraps != 2'd2) ? wraps + 2'd1 : wraps;
+    endfunction
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -200,9 +215,16 @@ module prd_sequencer (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (start) begin
-            start_time[start_beam] <= now;
+    // A wrap at the start edge falls between the start and any later edge,
+    // so it is counted.
+    for (genvar b = 0; b < 8; b++) begin : g_start_time
+        always_ff @(posedge clk) begin
+            if (start && start_beam == 3'(b)) begin
+                start_time[b]  <= now;
+                start_wraps[b] <= {1'b0, now_wraps};
+            end else begin
+                start_wraps[b] <= add_wrap(start_wraps[b]);
+            end
         end
     end
 
@@ -211,9 +233,14 @@ module prd_sequencer (
     // is therefore copied when the last report enters the queue, into a
     // list kept in queue order, and read back when that report leaves.
     // The queue holds eight reports, so eight entries suffice.
-    always_ff @(posedge clk) begin
-        if (queued_last) begin
-            queued_start[queued_tail] <= start_time[queued_beam];
+    for (genvar q = 0; q < 8; q++) begin : g_queued_start
+        always_ff @(posedge clk) begin
+            if (queued_last && queued_tail == 3'(q)) begin
+                queued_start[q] <= start_time[queued_beam];
+                queued_wraps[q] <= add_wrap(start_wraps[queued_beam]);
+            end else begin
+                queued_wraps[q] <= add_wrap(queued_wraps[q]);
+            end
         end
     end
 
@@ -232,12 +259,20 @@ module prd_sequencer (
     end
 
     // The start time is selected in one cycle and subtracted in the next, to
-    // keep the beam select off the 24-bit subtraction's carry path.
+    // keep the beam select off the 24-bit subtraction's carry path. The
+    // wraps counted up to the leaving edge decide the saturation: with none
+    // the difference is the elapsed time, with one the elapsed time is
+    // 2^24 more than the difference taken modulo 2^24 and reaches 2^24
+    // unless the difference borrows, and with two it is always longer.
+    assign leave_difference = {1'b0, leave_time} - {1'b0, leave_start};
+    assign leave_saturates  = leave_wraps == 2'd2 || (leave_wraps == 2'd1 && !leave_difference[24]);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             leave_valid   <= 1'b0;
             leave_time    <= '0;
             leave_start   <= '0;
+            leave_wraps   <= '0;
             elapsed_valid <= 1'b0;
             elapsed       <= '0;
             latency       <= '0;
@@ -246,11 +281,12 @@ module prd_sequencer (
             if (last_leaves) begin
                 leave_time  <= now;
                 leave_start <= queued_start[queued_head];
+                leave_wraps <= queued_wraps[queued_head];
             end
 
             elapsed_valid <= leave_valid;
             if (leave_valid) begin
-                elapsed <= leave_time - leave_start;
+                elapsed <= leave_saturates ? '1 : leave_difference[23:0];
             end
 
             if (elapsed_valid && elapsed > latency) begin
