@@ -100,10 +100,9 @@ from   = ["u_reg_port.cross_req"]
 reason = "register request from cfg_clk into clk_dsp"
 
 [[crossing]]
-scheme   = "synchroniser"
-from     = ["u_reg_port.dsp_ack"]
-gated_by = ["cfg_dsp_rst_n"]
-reason   = "register acknowledge from clk_dsp into cfg_clk, cleared while the cfg_clk copy of the clk_dsp reset is asserted"
+scheme = "synchroniser"
+from   = ["u_reg_port.dsp_ack"]
+reason = "register acknowledge from clk_dsp into cfg_clk"
 
 [[crossing]]
 scheme = "qualified"
