@@ -109,7 +109,8 @@ ports when one domain alone is reset.
                     second clk_dsp edge after the release. Queued reports are lost, every
                     register returns to its reset value (BEAM_ENABLE to 0x0000_00FF), and every
                     region of the buffer is freed. No register access is acknowledged until the
-                    reset has ended. ``ft_out`` keeps its two-cycle latency, and the cfg_clk side
+                    reset has ended, and an access that the reset meets is served after it
+                    (section 4). ``ft_out`` keeps its two-cycle latency, and the cfg_clk side
                     keeps running.
    ``rst_cfg_n``    ``reg_ack`` is low from the assertion, and an access in progress is abandoned.
                     The clk_dsp side keeps running, with its registers (BEAM_ENABLE included) and
@@ -213,8 +214,14 @@ the next table gives, or the order is free and both outcomes are allowed.
                                                   waits, and the beam's region stays busy until its last report
                                                   has entered the queue. Reports leave in search order, and within
                                                   a beam by rank.
-   Register request while ``rst_dsp_n`` is low    Not acknowledged during the reset, and served once it ends.
-                                                  A write then lands after the registers have been reset.
+   Register request that ``rst_dsp_n`` meets      ``reg_ack`` stays low during the reset. The request, which the
+   before ``reg_ack`` rises                       controller still holds high, is carried across again and served
+                                                  after the reset, so a write lands after the registers have been
+                                                  reset and a read returns a value from after the reset.
+                                                  ``reg_ack`` does not rise at a cfg_clk edge at which the cfg_clk
+                                                  copy of the reset is low, and the copy falls with ``rst_dsp_n``,
+                                                  so a reset asserted just before the edge at which ``reg_ack``
+                                                  would rise also keeps it low.
    ``rst_dsp_n`` after ``reg_ack`` rose, with     The access is complete. ``reg_ack`` stays high until ``reg_req``
    ``reg_req`` still high                         falls, and the access is not repeated.
    ``rst_cfg_n`` during an access                 ``reg_ack`` stays low. A write may or may not have taken effect,

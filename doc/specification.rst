@@ -111,11 +111,27 @@ acknowledge pair, each through a two-flop synchronizer.
 
 The hold registers are loaded only by the handshake and are not reset. A reset
 of either side in mid-transfer can therefore not write torn data or return a
-torn read. While ``rst_dsp_n`` is asserted, a cfg_clk copy of it clears the
-cfg-side acknowledge synchronizer and stops step 2, so a request that is
-pending then is served after the reset ends. A request whose ``reg_ack`` has
-already risen is complete, and a later ``rst_dsp_n`` neither repeats it nor
-lowers ``reg_ack``.
+torn read.
+
+A clk_dsp reset clears the acknowledge, so its fall in step 4 alone does not
+show that the access still stands. The cfg-side acknowledge synchronizer is
+reset by the cfg_clk reset only, and the clk_dsp reset reaches the handshake
+through the cfg_clk copy of ``rst_dsp_n``, which is low from the assertion of
+``rst_dsp_n`` until the second cfg_clk edge after it ends. A flag records a
+clk_dsp reset that this copy shows while a request is in flight, until the next
+request is loaded. At the end of the handshake ``reg_ack`` rises only with no
+reset recorded and the copy high at that edge. Otherwise the handshake ends
+without ``reg_ack``, and the request, which the controller still holds high, is
+loaded again, carried across and served after the reset. Such a request can be
+performed twice after the reset, which changes nothing, because no access
+changes a register other than the one that it writes. Only ``reg_ack`` and the
+flag take the copy as data, and every value that either settles to leaves the
+handshake consistent. A request whose ``reg_ack`` has risen is complete, and a
+later ``rst_dsp_n`` neither repeats it nor lowers ``reg_ack``.
+
+The top-level testbench's run ``reset_dsp`` covers the crossing with a case
+that writes and reads across a clk_dsp reset asserted between the acknowledge
+and ``reg_ack``.
 
 The crossing is bounded to one clk_dsp period in both modes.
 
