@@ -84,7 +84,16 @@ The register port is a four-phase handshake on ``cfg_clk``.
 ``reg_ack`` never falls before ``reg_req`` has fallen. Addresses are byte
 addresses of 32-bit registers, and ``reg_addr[1:0]`` is ignored. Every access
 is acknowledged. An access to an address that section 3 does not list reads 0
-and writes nothing. An access takes about 20 cfg_clk cycles.
+and writes nothing.
+
+An access takes eight cfg_clk cycles. The block takes ``reg_req`` at the first
+cfg_clk edge at which it is high with ``reg_ack`` low, and raises ``reg_ack``
+at the sixth edge after that one, so a controller that raises ``reg_req`` at
+one edge samples ``reg_ack`` high at the eighth. A ROOT read that meets the
+correlator's use of the root table takes nine. An access that a clk_dsp reset
+meets is carried across again after the reset, so it takes longer, and
+``reg_ack`` then rises at the 8th to the 15th cfg_clk edge after ``rst_dsp_n``
+rises.
 
 1.4 Feedthrough
 ---------------
