@@ -235,7 +235,8 @@ the next table gives, or the order is free and both outcomes are allowed.
    ``reg_req`` still high                         falls, and the access is not repeated.
    ``rst_cfg_n`` during an access                 ``reg_ack`` stays low. A write may or may not have taken effect,
                                                   and its data is never torn, because the address and data are
-                                                  held in registers that no reset clears.
+                                                  held in registers that no reset clears. A request that stays
+                                                  high through the reset is served again after it.
    ``rst_dsp_n`` with BEAM_ENABLE written         BEAM_ENABLE returns to 0x0000_00FF, which enables every beam. The
                                                   reset ends every period, and the rest of a burst that it cut is
                                                   dropped and counted, also where that period was disabled.
