@@ -154,7 +154,7 @@ every register is reset by ``rst_dsp_n``. Writes to RO registers are ignored.
    0x070        INTERVAL     RO      0             [23:0] cycles between the starts of the last two searches,
                                                    saturating
    0x074        LATENCY      RO      0             [23:0] largest number of cycles from a search start to the
-                                                   last report of that search leaving
+                                                   last report of that search leaving, saturating
    0x078        COUNTS       RO      0             [15:0] searches completed, [31:16] reports sent, both
                                                    wrapping
    0x400 + 4i   ROOT[i]      RW      64 (i + 1)    [15:0] phase step of root entry i, for i = 0 to 63

@@ -490,7 +490,8 @@ from it.
 
 INTERVAL counts the clk_dsp edges from one search start to the next and holds
 2^24 - 1 after a longer gap. LATENCY counts the edges from a search start to
-the edge that transfers the search's last report.
+the edge that transfers the search's last report, and saturates at 2^24 - 1
+as INTERVAL does.
 
 7 Floorplan
 ===========
