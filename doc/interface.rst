@@ -114,8 +114,9 @@ ports when one domain alone is reset.
    ===============  ===============================================================================
    Reset            Effect at the ports
    ===============  ===============================================================================
-   ``rst_dsp_n``    ``s_axis_tready`` and ``rep_valid`` are low from the assertion until the
-                    second clk_dsp edge after the release. Queued reports are lost, every
+   ``rst_dsp_n``    ``s_axis_tready`` and ``rep_valid`` are low from the assertion, and
+                    ``s_axis_tready`` rises at the third clk_dsp edge after the release. The
+                    domain leaves reset at the second edge. Queued reports are lost, every
                     register returns to its reset value (BEAM_ENABLE to 0x0000_00FF), and every
                     region of the buffer is freed. No register access is acknowledged until the
                     reset has ended, and an access that the reset meets is served after it
@@ -126,9 +127,9 @@ ports when one domain alone is reset.
                     reports.
    ===============  ===============================================================================
 
-After ``rst_dsp_n`` ends, a beam must be idle for longer than IDLE_GAP cycles
-before a new period of it is captured. The rest of a burst that the reset cut
-is dropped and counted.
+After ``rst_dsp_n`` ends, a sample starts a new period of its beam only when
+more than IDLE_GAP clk_dsp edges separate it from the edge at which the reset
+ends. The rest of a burst that the reset cut is dropped and counted.
 
 3 Registers
 ===========
@@ -145,7 +146,8 @@ every register is reset by ``rst_dsp_n``. Writes to RO registers are ignored.
    0x008        STATUS       RO      0             [7:0] region busy per beam, [8] search active,
                                                    [9] refinement active, [13:10] report queue level
    0x00C        THRESHOLD    RW      0x0000_1000   [15:0] threshold factor, unsigned, in units of 2^-16
-   0x010        IDLE_GAP     RW      0x0000_0100   [15:0] idle gap that starts a period, in clk_dsp cycles
+   0x010        IDLE_GAP     RW      0x0000_0100   [15:0] a sample more than this many clk_dsp edges after the
+                                                   last sample of its beam starts a period
    0x014        LANES        RO      LANES         [3:0] number of sample lanes
    0x018        BEAM_ENABLE  RW      0x0000_00FF   [7:0] period enable, bit b for beam b
    0x020 + 4b   ENERGY[b]    RO      0             [23:0] energy of the last stored period of beam b

@@ -158,13 +158,14 @@ period of one beam.
 5.1 Ingress and period capture
 ------------------------------
 
-Each beam has an idle counter, which counts the cycles since its last
-accepted sample and saturates at 65,535. The counter is cleared by
-``rst_dsp_n`` and by each sample of the beam. A sample starts a new period when
-the beam's counter is greater than IDLE_GAP. At that sample the ingress reads
-bit b of BEAM_ENABLE and keeps it for the whole period. A period whose bit is
-high is enabled. The samples of a beam between ``rst_dsp_n`` and its first
-period start are handled as an enabled period.
+Each beam has an idle counter, which holds the number of clk_dsp edges since
+the beam's last accepted sample, or since the edge at which ``rst_dsp_n`` ends
+(the second after its release), and saturates at 65,535. A sample starts a new
+period when the counter is greater than IDLE_GAP, so at least IDLE_GAP idle
+cycles precede it. With IDLE_GAP at 0, every sample starts a period. At that
+sample the ingress reads bit b of BEAM_ENABLE and keeps it for the whole
+period. A period whose bit is high is enabled. The samples of a beam between
+``rst_dsp_n`` and its first period start are handled as an enabled period.
 
 Each beam's region of the buffer is in one of the states FREE, CAPTURE, FULL,
 SEARCH and REFINE. FULL, SEARCH and REFINE are busy. A sample of an enabled
