@@ -475,10 +475,16 @@ moves the residual tone by less than 0.003 angle LSB a sample, and
 Regions that reach FULL are searched one at a time, in the order in which they
 became full. The refinement of a beam runs while the next beam is searched. The
 next search may start while the refinement is busy, and its candidates wait
-until the refinement is free. Back-to-back searches start exactly
-131,072/``LANES`` cycles apart (32,768 at 4 lanes). A period whose last sample
-is accepted while no region is busy (STATUS[7:0] is 0) is searched from the
-fourth clk_dsp edge after the edge that accepts that sample. The refinement of
+until the refinement is free. A search starts only when no candidate list
+waits in the select. A search already under way completes into the select, so
+up to two lists wait behind a held refinement, and the next full region waits
+to be searched. Back-to-back searches start exactly 131,072/``LANES`` cycles
+apart (32,768 at 4 lanes). A period whose last sample is accepted while no
+search runs and no candidate list waits (STATUS[8] is 0) is searched from the
+fourth clk_dsp edge after the edge that accepts that sample, or up to eight
+edges later while a refinement reads the buffer, because the refinement's
+reads go before the ingress's writes (section 5.2). If another region
+becomes full first, that region is searched first. The refinement of
 a beam with four candidates takes about 9,350 cycles, so the last report of a
 beam leaves about 42,000 cycles after its search starts at 4 lanes (26,000 at
 8), within the 48,000 allowed. The testbench's workload run measures 32,768 and
