@@ -157,8 +157,9 @@ every register is reset by ``rst_dsp_n``. Writes to RO registers are ignored.
                                                    saturating
    0x074        LATENCY      RO      0             [23:0] largest number of cycles from a search start to the
                                                    last report of that search leaving, saturating
-   0x078        COUNTS       RO      0             [15:0] searches completed, [31:16] reports sent, both
-                                                   wrapping
+   0x078        COUNTS       RO      0             [15:0] searches completed, each counted as its search
+                                                   ends, before its refinement, [31:16] reports sent,
+                                                   both wrapping
    0x400 + 4i   ROOT[i]      RW      64 (i + 1)    [15:0] phase step of root entry i, for i = 0 to 63
    ===========  ===========  ======  ============  ==========================================================
 
@@ -197,14 +198,18 @@ the next table gives, or the order is free and both outcomes are allowed.
    Sample that starts a period while a shorter    The partial period is dropped (periods dropped + 1), and the new
    period of the beam is being stored             one is stored from sample 0.
    Samples past 2,048 in one period               Dropped, samples dropped + 1 each.
-   Write to ROOT[i] during a search               The entries of a root pair are read once, when the pair's lag-1
-                                                  pass starts, and each candidate keeps the value that was read
-                                                  then. A write before that read is used for the whole pair and
-                                                  its reports, a later one only from the next search. No metric
-                                                  or report mixes two values. Which of the two a write meets
-                                                  near the read is free.
-   Write to THRESHOLD during a search             The value is read once per beam, when its search starts. Near
-                                                  that point the order is free.
+   Write to THRESHOLD during a search             THRESHOLD is read once per beam, at the edge at which its search
+                                                  starts (edge S), from which INTERVAL and LATENCY count. A write
+                                                  whose ``reg_ack`` rises before the edge at which a register is
+                                                  read is used, one whose ``reg_req`` rises after it is not, and
+                                                  one in between meets either.
+   Write to ROOT[i] during a search               The entries of pair p are read once, as the pair's lag-1 pass
+                                                  starts, entry 2p at edge S + p x 4,096/LANES + 5 and entry
+                                                  2p + 1 one edge later. A write meets these reads as a write to
+                                                  THRESHOLD meets its read. A write that is used applies to the
+                                                  whole pair and its reports, and one that is not applies from the
+                                                  next search. Each candidate keeps the value that was read, and
+                                                  no metric or report mixes two values.
    Write to IDLE_GAP while samples arrive         Used from the next sample on.
    Write to BEAM_ENABLE near a period start       The order is free, as for THRESHOLD. The whole period follows
                                                   either the old or the new bit, and is never stored in part and

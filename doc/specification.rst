@@ -141,11 +141,12 @@ The crossing is bounded to one clk_dsp period in both modes.
 The register map is part of the interface specification (section 3). The
 clk_dsp side performs each access in one cycle, except that a ROOT read waits
 up to three cycles while the correlator uses the table's one read port.
-THRESHOLD is read once per beam, when its search starts. Bit b of BEAM_ENABLE
-is read by the ingress at the sample that starts a period of beam b
-(section 5.1). The two ROOT entries of a pair are read once, when the pair's
-lag-1 pass starts, and every result of the pair carries the value that was
-read, on to the refinement.
+THRESHOLD is read once per beam, at the edge at which its search starts. The
+two ROOT entries of a pair are read once, as the pair's lag-1 pass starts, and
+every result of the pair carries the value that was read, on to the
+refinement. The interface specification (section 4) gives the edges of these
+reads and the outcome of a write near them. Bit b of BEAM_ENABLE is read by
+the ingress at the sample that starts a period of beam b (section 5.1).
 
 5 Data path
 ===========
