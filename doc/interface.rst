@@ -228,8 +228,13 @@ the next table gives, or the order is free and both outcomes are allowed.
    LATENCY or STATUS while the block updates it
    Reports under back-pressure                    The queue holds eight reports. When it is full the refinement
                                                   waits, and the beam's region stays busy until its last report
-                                                  has entered the queue. Reports leave in search order, and within
-                                                  a beam by rank.
+                                                  has entered the queue. The region is free from the next edge,
+                                                  which with ``rep_ready`` high is the edge that transfers the last
+                                                  report. A beam without candidates frees its region, while the
+                                                  refinement is idle, from the second edge after its search ends
+                                                  (S + 32,786 at 4 lanes, S + 16,403 at 8). A period that starts
+                                                  near that edge finds the region busy or free. Reports leave in
+                                                  search order, and within a beam by rank.
    Register request that ``rst_dsp_n`` meets      ``reg_ack`` stays low during the reset. The request, which the
    before ``reg_ack`` rises                       controller still holds high, is carried across again and served
                                                   after the reset, so a write lands after the registers have been

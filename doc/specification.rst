@@ -278,7 +278,9 @@ The threshold of the beam is ``T = (THRESHOLD x E) >>> 16``, with THRESHOLD as
 read at the search start and E the beam's energy. A root is a candidate when
 ``M > T``. The four largest candidates are kept, ranked by falling M. Of equal
 metrics the lower root entry ranks first. A beam with no candidate sends no
-report, and its region is freed when the refinement takes its empty list.
+report. A region is free from the edge after the one at which the beam's last
+report enters the report queue, or at which the refinement takes an empty
+list. The interface specification (section 4) places that edge at the ports.
 
 5.5 Refinement
 --------------
