@@ -53,8 +53,8 @@ each finding and whether it has passed on the design.
      - A clk_dsp reset after the acknowledge reached the cfg side raises ``reg_ack`` with cleared data, and a cfg reset tears the held address.
      - serious
      - Hold registers are loaded only by the handshake and never reset. The cfg-side acknowledge synchronizer has the cfg_clk reset only, and a flag records a clk_dsp reset that meets a request in flight. ``reg_ack`` then stays low, and the request, still held high, is carried across again and served after the reset.
-     - Bench run ``reset_dsp``, with its case that writes and reads across a clk_dsp reset asserted between the acknowledge and ``reg_ack``, and bench run ``reset_cfg``.
-     - Open. Bench runs ``reset_dsp`` and ``reset_cfg`` pass on the repaired crossing, and the case across the acknowledge has not run yet.
+     - Bench run ``reset_dsp``, whose writes and reads (actions 0x14 and 0x15) are cut by a clk_dsp reset asserted between the acknowledge and ``reg_ack``, and bench run ``reset_cfg``.
+     - Passed in bench runs ``reset_dsp`` (its 20 cut accesses included) and ``reset_cfg`` on the repaired crossing.
    * - R6
      - A reset after sample 1,000 stores the rest of the burst as a new period.
      - moderate
