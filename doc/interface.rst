@@ -84,7 +84,16 @@ The register port is a four-phase handshake on ``cfg_clk``.
 ``reg_ack`` never falls before ``reg_req`` has fallen. Addresses are byte
 addresses of 32-bit registers, and ``reg_addr[1:0]`` is ignored. Every access
 is acknowledged. An access to an address that section 3 does not list reads 0
-and writes nothing. An access takes about 20 cfg_clk cycles.
+and writes nothing.
+
+An access takes eight cfg_clk cycles. The block takes ``reg_req`` at the first
+cfg_clk edge at which it is high with ``reg_ack`` low, and raises ``reg_ack``
+at the sixth edge after that one, so a controller that raises ``reg_req`` at
+one edge samples ``reg_ack`` high at the eighth. A ROOT read that meets the
+correlator's use of the root table takes nine. An access that a clk_dsp reset
+meets is carried across again after the reset, so it takes longer, and
+``reg_ack`` then rises at the 8th to the 15th cfg_clk edge after ``rst_dsp_n``
+rises.
 
 1.4 Feedthrough
 ---------------
@@ -105,20 +114,22 @@ ports when one domain alone is reset.
    ===============  ===============================================================================
    Reset            Effect at the ports
    ===============  ===============================================================================
-   ``rst_dsp_n``    ``s_axis_tready`` and ``rep_valid`` are low from the assertion until the
-                    second clk_dsp edge after the release. Queued reports are lost, every
+   ``rst_dsp_n``    ``s_axis_tready`` and ``rep_valid`` are low from the assertion, and
+                    ``s_axis_tready`` rises at the third clk_dsp edge after the release. The
+                    domain leaves reset at the second edge. Queued reports are lost, every
                     register returns to its reset value (BEAM_ENABLE to 0x0000_00FF), and every
                     region of the buffer is freed. No register access is acknowledged until the
-                    reset has ended. ``ft_out`` keeps its two-cycle latency, and the cfg_clk side
+                    reset has ended, and an access that the reset meets is served after it
+                    (section 4). ``ft_out`` keeps its two-cycle latency, and the cfg_clk side
                     keeps running.
    ``rst_cfg_n``    ``reg_ack`` is low from the assertion, and an access in progress is abandoned.
                     The clk_dsp side keeps running, with its registers (BEAM_ENABLE included) and
                     reports.
    ===============  ===============================================================================
 
-After ``rst_dsp_n`` ends, a beam must be idle for longer than IDLE_GAP cycles
-before a new period of it is captured. The rest of a burst that the reset cut
-is dropped and counted.
+After ``rst_dsp_n`` ends, a sample starts a new period of its beam only when
+more than IDLE_GAP clk_dsp edges separate it from the edge at which the reset
+ends. The rest of a burst that the reset cut is dropped and counted.
 
 3 Registers
 ===========
@@ -135,7 +146,8 @@ every register is reset by ``rst_dsp_n``. Writes to RO registers are ignored.
    0x008        STATUS       RO      0             [7:0] region busy per beam, [8] search active,
                                                    [9] refinement active, [13:10] report queue level
    0x00C        THRESHOLD    RW      0x0000_1000   [15:0] threshold factor, unsigned, in units of 2^-16
-   0x010        IDLE_GAP     RW      0x0000_0100   [15:0] idle gap that starts a period, in clk_dsp cycles
+   0x010        IDLE_GAP     RW      0x0000_0100   [15:0] a sample more than this many clk_dsp edges after the
+                                                   last sample of its beam starts a period
    0x014        LANES        RO      LANES         [3:0] number of sample lanes
    0x018        BEAM_ENABLE  RW      0x0000_00FF   [7:0] period enable, bit b for beam b
    0x020 + 4b   ENERGY[b]    RO      0             [23:0] energy of the last stored period of beam b
@@ -144,9 +156,10 @@ every register is reset by ``rst_dsp_n``. Writes to RO registers are ignored.
    0x070        INTERVAL     RO      0             [23:0] cycles between the starts of the last two searches,
                                                    saturating
    0x074        LATENCY      RO      0             [23:0] largest number of cycles from a search start to the
-                                                   last report of that search leaving
-   0x078        COUNTS       RO      0             [15:0] searches completed, [31:16] reports sent, both
-                                                   wrapping
+                                                   last report of that search leaving, saturating
+   0x078        COUNTS       RO      0             [15:0] searches completed, each counted as its search
+                                                   ends, before its refinement, [31:16] reports sent,
+                                                   both wrapping
    0x400 + 4i   ROOT[i]      RW      64 (i + 1)    [15:0] phase step of root entry i, for i = 0 to 63
    ===========  ===========  ======  ============  ==========================================================
 
@@ -185,14 +198,18 @@ the next table gives, or the order is free and both outcomes are allowed.
    Sample that starts a period while a shorter    The partial period is dropped (periods dropped + 1), and the new
    period of the beam is being stored             one is stored from sample 0.
    Samples past 2,048 in one period               Dropped, samples dropped + 1 each.
-   Write to ROOT[i] during a search               The entries of a root pair are read once, when the pair's lag-1
-                                                  pass starts, and each candidate keeps the value that was read
-                                                  then. A write before that read is used for the whole pair and
-                                                  its reports, a later one only from the next search. No metric
-                                                  or report mixes two values. Which of the two a write meets
-                                                  near the read is free.
-   Write to THRESHOLD during a search             The value is read once per beam, when its search starts. Near
-                                                  that point the order is free.
+   Write to THRESHOLD during a search             THRESHOLD is read once per beam, at the edge at which its search
+                                                  starts (edge S), from which INTERVAL and LATENCY count. A write
+                                                  whose ``reg_ack`` rises before the edge at which a register is
+                                                  read is used, one whose ``reg_req`` rises after it is not, and
+                                                  one in between meets either.
+   Write to ROOT[i] during a search               The entries of pair p are read once, as the pair's lag-1 pass
+                                                  starts, entry 2p at edge S + p x 4,096/LANES + 5 and entry
+                                                  2p + 1 one edge later. A write meets these reads as a write to
+                                                  THRESHOLD meets its read. A write that is used applies to the
+                                                  whole pair and its reports, and one that is not applies from the
+                                                  next search. Each candidate keeps the value that was read, and
+                                                  no metric or report mixes two values.
    Write to IDLE_GAP while samples arrive         Used from the next sample on.
    Write to BEAM_ENABLE near a period start       The order is free, as for THRESHOLD. The whole period follows
                                                   either the old or the new bit, and is never stored in part and
@@ -211,15 +228,27 @@ the next table gives, or the order is free and both outcomes are allowed.
    LATENCY or STATUS while the block updates it
    Reports under back-pressure                    The queue holds eight reports. When it is full the refinement
                                                   waits, and the beam's region stays busy until its last report
-                                                  has entered the queue. Reports leave in search order, and within
-                                                  a beam by rank.
-   Register request while ``rst_dsp_n`` is low    Not acknowledged during the reset, and served once it ends.
-                                                  A write then lands after the registers have been reset.
+                                                  has entered the queue. The region is free from the next edge,
+                                                  which with ``rep_ready`` high is the edge that transfers the last
+                                                  report. A beam without candidates frees its region, while the
+                                                  refinement is idle, from the second edge after its search ends
+                                                  (S + 32,786 at 4 lanes, S + 16,403 at 8). A period that starts
+                                                  near that edge finds the region busy or free. Reports leave in
+                                                  search order, and within a beam by rank.
+   Register request that ``rst_dsp_n`` meets      ``reg_ack`` stays low during the reset. The request, which the
+   before ``reg_ack`` rises                       controller still holds high, is carried across again and served
+                                                  after the reset, so a write lands after the registers have been
+                                                  reset and a read returns a value from after the reset.
+                                                  ``reg_ack`` does not rise at a cfg_clk edge at which the cfg_clk
+                                                  copy of the reset is low, and the copy falls with ``rst_dsp_n``,
+                                                  so a reset asserted just before the edge at which ``reg_ack``
+                                                  would rise also keeps it low.
    ``rst_dsp_n`` after ``reg_ack`` rose, with     The access is complete. ``reg_ack`` stays high until ``reg_req``
    ``reg_req`` still high                         falls, and the access is not repeated.
    ``rst_cfg_n`` during an access                 ``reg_ack`` stays low. A write may or may not have taken effect,
                                                   and its data is never torn, because the address and data are
-                                                  held in registers that no reset clears.
+                                                  held in registers that no reset clears. A request that stays
+                                                  high through the reset is served again after it.
    ``rst_dsp_n`` with BEAM_ENABLE written         BEAM_ENABLE returns to 0x0000_00FF, which enables every beam. The
                                                   reset ends every period, and the rest of a burst that it cut is
                                                   dropped and counted, also where that period was disabled.

@@ -111,11 +111,27 @@ acknowledge pair, each through a two-flop synchronizer.
 
 The hold registers are loaded only by the handshake and are not reset. A reset
 of either side in mid-transfer can therefore not write torn data or return a
-torn read. While ``rst_dsp_n`` is asserted, a cfg_clk copy of it clears the
-cfg-side acknowledge synchronizer and stops step 2, so a request that is
-pending then is served after the reset ends. A request whose ``reg_ack`` has
-already risen is complete, and a later ``rst_dsp_n`` neither repeats it nor
-lowers ``reg_ack``.
+torn read.
+
+A clk_dsp reset clears the acknowledge, so its fall in step 4 alone does not
+show that the access still stands. The cfg-side acknowledge synchronizer is
+reset by the cfg_clk reset only, and the clk_dsp reset reaches the handshake
+through the cfg_clk copy of ``rst_dsp_n``, which is low from the assertion of
+``rst_dsp_n`` until the second cfg_clk edge after it ends. A flag records a
+clk_dsp reset that this copy shows while a request is in flight, until the next
+request is loaded. At the end of the handshake ``reg_ack`` rises only with no
+reset recorded and the copy high at that edge. Otherwise the handshake ends
+without ``reg_ack``, and the request, which the controller still holds high, is
+loaded again, carried across and served after the reset. Such a request can be
+performed twice after the reset, which changes nothing, because no access
+changes a register other than the one that it writes. Only ``reg_ack`` and the
+flag take the copy as data, and every value that either settles to leaves the
+handshake consistent. A request whose ``reg_ack`` has risen is complete, and a
+later ``rst_dsp_n`` neither repeats it nor lowers ``reg_ack``.
+
+The top-level testbench's run ``reset_dsp`` covers the crossing with a case
+that writes and reads across a clk_dsp reset asserted between the acknowledge
+and ``reg_ack``.
 
 The crossing is bounded to one clk_dsp period in both modes.
 
@@ -125,11 +141,12 @@ The crossing is bounded to one clk_dsp period in both modes.
 The register map is part of the interface specification (section 3). The
 clk_dsp side performs each access in one cycle, except that a ROOT read waits
 up to three cycles while the correlator uses the table's one read port.
-THRESHOLD is read once per beam, when its search starts. Bit b of BEAM_ENABLE
-is read by the ingress at the sample that starts a period of beam b
-(section 5.1). The two ROOT entries of a pair are read once, when the pair's
-lag-1 pass starts, and every result of the pair carries the value that was
-read, on to the refinement.
+THRESHOLD is read once per beam, at the edge at which its search starts. The
+two ROOT entries of a pair are read once, as the pair's lag-1 pass starts, and
+every result of the pair carries the value that was read, on to the
+refinement. The interface specification (section 4) gives the edges of these
+reads and the outcome of a write near them. Bit b of BEAM_ENABLE is read by
+the ingress at the sample that starts a period of beam b (section 5.1).
 
 5 Data path
 ===========
@@ -142,13 +159,14 @@ period of one beam.
 5.1 Ingress and period capture
 ------------------------------
 
-Each beam has an idle counter, which counts the cycles since its last
-accepted sample and saturates at 65,535. The counter is cleared by
-``rst_dsp_n`` and by each sample of the beam. A sample starts a new period when
-the beam's counter is greater than IDLE_GAP. At that sample the ingress reads
-bit b of BEAM_ENABLE and keeps it for the whole period. A period whose bit is
-high is enabled. The samples of a beam between ``rst_dsp_n`` and its first
-period start are handled as an enabled period.
+Each beam has an idle counter, which holds the number of clk_dsp edges since
+the beam's last accepted sample, or since the edge at which ``rst_dsp_n`` ends
+(the second after its release), and saturates at 65,535. A sample starts a new
+period when the counter is greater than IDLE_GAP, so at least IDLE_GAP idle
+cycles precede it. With IDLE_GAP at 0, every sample starts a period. At that
+sample the ingress reads bit b of BEAM_ENABLE and keeps it for the whole
+period. A period whose bit is high is enabled. The samples of a beam between
+``rst_dsp_n`` and its first period start are handled as an enabled period.
 
 Each beam's region of the buffer is in one of the states FREE, CAPTURE, FULL,
 SEARCH and REFINE. FULL, SEARCH and REFINE are busy. A sample of an enabled
@@ -260,7 +278,9 @@ The threshold of the beam is ``T = (THRESHOLD x E) >>> 16``, with THRESHOLD as
 read at the search start and E the beam's energy. A root is a candidate when
 ``M > T``. The four largest candidates are kept, ranked by falling M. Of equal
 metrics the lower root entry ranks first. A beam with no candidate sends no
-report, and its region is freed when the refinement takes its empty list.
+report. A region is free from the edge after the one at which the beam's last
+report enters the report queue, or at which the refinement takes an empty
+list. The interface specification (section 4) places that edge at the ports.
 
 5.5 Refinement
 --------------
@@ -458,10 +478,16 @@ moves the residual tone by less than 0.003 angle LSB a sample, and
 Regions that reach FULL are searched one at a time, in the order in which they
 became full. The refinement of a beam runs while the next beam is searched. The
 next search may start while the refinement is busy, and its candidates wait
-until the refinement is free. Back-to-back searches start exactly
-131,072/``LANES`` cycles apart (32,768 at 4 lanes). A period whose last sample
-is accepted while no region is busy (STATUS[7:0] is 0) is searched from the
-fourth clk_dsp edge after the edge that accepts that sample. The refinement of
+until the refinement is free. A search starts only when no candidate list
+waits in the select. A search already under way completes into the select, so
+up to two lists wait behind a held refinement, and the next full region waits
+to be searched. Back-to-back searches start exactly 131,072/``LANES`` cycles
+apart (32,768 at 4 lanes). A period whose last sample is accepted while no
+search runs and no candidate list waits (STATUS[8] is 0) is searched from the
+fourth clk_dsp edge after the edge that accepts that sample, or up to eight
+edges later while a refinement reads the buffer, because the refinement's
+reads go before the ingress's writes (section 5.2). If another region
+becomes full first, that region is searched first. The refinement of
 a beam with four candidates takes about 9,350 cycles, so the last report of a
 beam leaves about 42,000 cycles after its search starts at 4 lanes (26,000 at
 8), within the 48,000 allowed. The testbench's workload run measures 32,768 and
@@ -474,7 +500,8 @@ from it.
 
 INTERVAL counts the clk_dsp edges from one search start to the next and holds
 2^24 - 1 after a longer gap. LATENCY counts the edges from a search start to
-the edge that transfers the search's last report.
+the edge that transfers the search's last report, and saturates at 2^24 - 1
+as INTERVAL does.
 
 7 Floorplan
 ===========
