@@ -110,13 +110,19 @@ flow-ci: place check-floorplan early
 # Function and project checks
 # ----------------------------------------------------------------------------
 
-.PHONY: model-test check-lanes unit-bench compare-rtl port-tables gate-bench check-gates function ci
+.PHONY: model-test check-lanes unit-bench repair-bench compare-rtl port-tables gate-bench check-gates function ci
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
 unit-bench:
 	python3 scripts/unit_bench.py
+
+# Register crossing against clk_dsp resets and LATENCY across the 24-bit
+# count, on the RTL, on the RTL before their repair (4e3d40d) and on mutants
+# of the repair
+repair-bench:
+	python3 scripts/repair_bench.py --threads $(THREADS) --reference 4e3d40d~1 --mutants
 
 check-lanes:
 	scripts/check_lanes.sh
