@@ -552,6 +552,8 @@ class Block:
                 and self.beside_end is not None and start <= self.beside_end + MARGIN:
             raise ScenarioError(f"{self.scenario.name}: action 0x{code:02x} at {start} meets the write "
                                 f"beside the stimulus that ends at {self.beside_end}")
+        if action.timing and code not in (sc.WRITE_CUT_BY_DSP_RESET, sc.READ_CUT_BY_DSP_RESET):
+            raise ScenarioError(f"{self.scenario.name}: action 0x{code:02x} takes no timing")
         if code in (sc.REP_READY_LOW, sc.REP_READY_HIGH, sc.REP_READY_RANDOM):
             mode = {sc.REP_READY_LOW: "low", sc.REP_READY_HIGH: "high", sc.REP_READY_RANDOM: "random"}[code]
             self.set_mode(start, mode)
@@ -605,6 +607,8 @@ class Block:
         elif code == sc.READ_ACROSS_CFG_RESET:
             end = start + 2 * access + int(8 * CFG_PERIOD) + 20
             value = self.read_register(action.address, (start, end), end - access // 2)
+        elif code in (sc.WRITE_CUT_BY_DSP_RESET, sc.READ_CUT_BY_DSP_RESET):
+            return self.cut_by_dsp_reset(action, start)
         elif code == sc.ACCESS_AFTER_DSP_RESET:
             release = start + 20
             self.reset_dsp(start, release)
@@ -626,6 +630,58 @@ class Block:
         else:
             raise ScenarioError(f"{self.scenario.name}: unknown action code 0x{code:02x}")
         return end, base, ready, value
+
+    # The reset falls after the clk_dsp side has performed the access and
+    # before reg_ack, so a write is performed again after it and a read
+    # returns the value after it. A read first writes the inverse of that
+    # value, so that a read served before the reset would show.
+    def cut_by_dsp_reset(self, action, start):
+        corner = self.corner
+        access = corner.access
+        name = self.scenario.name
+        address = action.address
+        delay, length = action.timing >> 2, action.timing & 3
+        if delay > sc.CUT_DELAY_LIMIT:
+            raise ScenarioError(f"{name}: access cut by a dsp reset with timing 0x{action.timing:x}, which "
+                                f"does not assert the reset between the fourth and the seventh edge")
+
+        request = start
+        if action.code == sc.READ_CUT_BY_DSP_RESET:
+            try:
+                expected = reg.RegisterFile(corner.lanes, self.revision).read(address)
+            except reg.UnknownValue as error:
+                raise ScenarioError(f"{name}: read of 0x{address:03x} cut by a dsp reset: {error}")
+            point = start + int(access * corner.access_point)
+            self.advance(point)
+            self.write_register(point, address, ~expected & 0xFFFF_FFFF, (start, start + access))
+            if self.registers.read(address) == expected:
+                raise ScenarioError(f"{name}: read of 0x{address:03x} cut by a dsp reset cannot tell "
+                                    f"the value before the reset from the one after it")
+            request += access
+        else:
+            point = request + int(2 * CFG_PERIOD)
+            self.advance(point)
+            self.write_register(point, address, action.argument, (request, request + access))
+
+        # reset and the access served again after it
+        reset = request + int(4.5 * CFG_PERIOD + (2 * delay + 1) / 8.695)
+        pulse = int((length + 1) * CFG_PERIOD) if length else 1
+        release = reset + pulse
+        self.reset_dsp(reset, release)
+        moment = release + corner.reset_sync + int(access * corner.access_point)
+        end = release + corner.reset_sync + access
+        value = None
+        if action.code == sc.WRITE_CUT_BY_DSP_RESET:
+            self.advance(moment)
+            self.write_register(moment, address, action.argument, (request, end))
+            if self.registers.read(address) != action.argument:
+                raise ScenarioError(f"{name}: write of 0x{action.argument:08x} to 0x{address:03x} cut by "
+                                    f"a dsp reset does not read back as written")
+            end += 3 * access
+        else:
+            value = self.read_register(address, (request, end), moment)
+            end += access
+        return end, release, release + corner.reset_sync, value
 
     # The samples go on while this write crosses, so the order of the write
     # and the period starts of the free beams is left to the corner, or set

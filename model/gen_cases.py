@@ -267,7 +267,39 @@ def registers():
     return run
 
 
-def reset_dsp():
+# Accesses cut by a dsp reset after the cfg side has seen the acknowledge:
+# address, data of a write, and the delay and length codes of the reset.
+# The delays run from just after the fourth cfg_clk edge of the request to
+# just before the seventh.
+CUT_WRITES = [
+    (reg.THRESHOLD, 0x0000_2A01, 0, 1),
+    (reg.THRESHOLD, 0x0000_2A02, 10, 2),
+    (reg.THRESHOLD, 0x0000_2A03, 20, 3),
+    (reg.THRESHOLD, 0x0000_2A04, 31, 1),
+    (reg.THRESHOLD, 0x0000_2A05, 41, 2),
+    (reg.THRESHOLD, 0x0000_2A06, 52, 3),
+    (reg.THRESHOLD, 0x0000_2A07, 59, 1),
+    (reg.THRESHOLD, 0x0000_2A08, 30, 0),
+    (reg.THRESHOLD, 0x0000_2A09, 56, 0),
+    (reg.root_address(9), 0x0000_3B0A, 45, 2),
+    (reg.BEAM_ENABLE, 0x0000_005A, 18, 3),
+]
+CUT_READS = [
+    (reg.THRESHOLD, 1, 2),
+    (reg.THRESHOLD, 15, 3),
+    (reg.THRESHOLD, 26, 1),
+    (reg.THRESHOLD, 40, 3),
+    (reg.THRESHOLD, 50, 2),
+    (reg.THRESHOLD, 59, 3),
+    (reg.THRESHOLD, 25, 0),
+    (reg.THRESHOLD, 57, 0),
+    (reg.IDLE_GAP, 36, 1),
+]
+
+
+# Revision 2 adds the accesses cut by a dsp reset. The 1.1 cases keep the
+# run of release 1.1.
+def reset_dsp(cut_accesses=False):
     generator = np.random.default_rng(1006)
     run = sc.Scenario("reset_dsp")
 
@@ -288,6 +320,11 @@ def reset_dsp():
     run.act(sc.READ, reg.drops_address(0))
     run.act(sc.WRITE, reg.THRESHOLD, 0x0000_0C00)
     run.act(sc.ACCESS_AFTER_DSP_RESET, reg.THRESHOLD)
+    if cut_accesses:
+        for address, data, delay, length in CUT_WRITES:
+            run.cut_by_dsp_reset(sc.WRITE_CUT_BY_DSP_RESET, address, data, delay, length)
+        for address, delay, length in CUT_READS:
+            run.cut_by_dsp_reset(sc.READ_CUT_BY_DSP_RESET, address, 0, delay, length)
     run.act(sc.WRITE_ACROSS_DSP_RESET, reg.root_address(3), 64 * 100)
     run.act(sc.READ, reg.root_address(3))
 
@@ -629,14 +666,16 @@ def write_run(run, outcome, folder, free=None):
     for index, action in enumerate(run.actions):
         argument = outcome.action_values.get(index, action.argument)
         actions.append(action.code << 72 | block.normalized_before(run, action) << 52
-                       | (action.address & 0xFFF) << 32 | argument)
+                       | action.timing << 44 | (action.address & 0xFFF) << 32 | argument)
     write_hex(folder / "actions.hex", 80, actions)
     write_hex(folder / "reports.hex", 64, outcome.reports)
     write_hex(folder / "registers.hex", 64, [address << 32 | value for address, value in outcome.final_values])
 
 
 def runs_of(revision):
-    return dict(RUNS, **ECO_RUNS) if revision >= 2 else dict(RUNS)
+    if revision < 2:
+        return dict(RUNS)
+    return dict(RUNS, reset_dsp=lambda: reset_dsp(cut_accesses=True), **ECO_RUNS)
 
 
 def case_folder(root, revision):

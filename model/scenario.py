@@ -29,6 +29,16 @@ WAIT_IDLE               = 0x10
 READ_RANGE              = 0x11
 LATENCY_EXACT           = 0x12
 WRITE_BESIDE            = 0x13
+WRITE_CUT_BY_DSP_RESET  = 0x14
+READ_CUT_BY_DSP_RESET   = 0x15
+
+# Timing of an access cut by a clk_dsp reset: rst_dsp_n is asserted
+# 2 x delay + 1 ns after the fourth cfg_clk edge of the request and held
+# for length + 1 cfg_clk cycles, or for less than a clk_dsp period with
+# length 0. Only delays that assert it before the seventh edge, at which
+# reg_ack would rise, are accepted.
+CUT_DELAY_LIMIT         = 59
+CUT_LENGTH_LIMIT        = 3
 
 
 @dataclass
@@ -49,6 +59,7 @@ class Action:
     before: int
     address: int = 0
     argument: int = 0
+    timing: int = 0
 
 
 @dataclass
@@ -87,9 +98,12 @@ class Scenario:
             self.entries.append(Pause(chunk))
             units -= chunk
 
-    def act(self, code, address=0, argument=0, at_end=False):
+    def act(self, code, address=0, argument=0, at_end=False, timing=0):
         before = AFTER_LAST if at_end else len(self.entries)
-        self.actions.append(Action(code, before, address, argument))
+        self.actions.append(Action(code, before, address, argument, timing))
+
+    def cut_by_dsp_reset(self, code, address, argument, delay, length):
+        self.act(code, address, argument, timing=delay << 2 | length)
 
     def read_at_end(self, *addresses):
         self.final_reads.extend(addresses)

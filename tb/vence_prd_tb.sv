@@ -26,11 +26,19 @@ module vence_prd_tb;
     localparam int RESET_PULSE    = 20;
 
     // Earliest cfg_clk edge after rst_dsp_n rises at which reg_ack may rise.
-    // The cfg_clk copy of the reset holds the acknowledge synchronizer clear
-    // until the second edge. The acknowledge is then seen at the fourth, the
-    // request falls at the fifth, its fall reaches clk_dsp within a cfg_clk
-    // cycle, and the fall of the acknowledge is seen at the seventh.
+    // The cfg_clk copy of the reset is low at the first two edges, and a
+    // request in flight at an edge where it is low is carried across again,
+    // so the first request that completes is loaded at the second edge at the
+    // earliest. Its acknowledge is then seen at the fourth, the request falls
+    // at the fifth, its fall reaches clk_dsp within a cfg_clk cycle, and the
+    // fall of the acknowledge is seen at the seventh.
     localparam int ACK_AFTER_DSP_RESET = 8;
+
+    // Accesses cut by a clk_dsp reset (actions 0x14 and 0x15) time the reset
+    // from the fourth cfg_clk edge of the request, at which the cfg side has
+    // seen the acknowledge. reg_ack would rise at the seventh.
+    localparam int  CUT_EDGE       = 4;
+    localparam real SHORT_PULSE_NS = 5.0;
 
     localparam logic [11:0] ADDR_STATUS   = 12'h008;
     localparam logic [11:0] ADDR_LANES    = 12'h014;
@@ -261,7 +269,22 @@ module vence_prd_tb;
     // Nothing is judged before the first reset is asserted (see Run).
     bit powered = 1'b0;
 
+    // A pulse of rst_dsp_n between two edges of a clock counts as low at
+    // the later edge, since the flops behind it were reset asynchronously,
+    // and that edge is the first after the release.
+    bit dsp_pulse_for_dsp = 1'b0;
+    bit dsp_pulse_for_cfg = 1'b0;
+
+    always @(negedge rst_dsp_n) begin
+        dsp_pulse_for_dsp = 1'b1;
+        dsp_pulse_for_cfg = 1'b1;
+    end
+
     always @(posedge clk_dsp) begin
+        int edges;
+        edges = dsp_pulse_for_dsp ? 0 : release_edges;
+        dsp_pulse_for_dsp = 1'b0;
+
         if (!powered) begin
             release_edges <= 0;
         end else if (!rst_dsp_n) begin
@@ -272,16 +295,16 @@ module vence_prd_tb;
             dsp_reset_acted <= 1'b1;
             release_edges <= 0;
         end else begin
-            if (release_edges < 2 && s_axis_tready)
+            if (edges < 2 && s_axis_tready)
                 fail($sformatf("s_axis_tready high at edge %0d after rst_dsp_n rose, %s",
-                               release_edges + 1, "before the synchronizer released"));
-            if (release_edges < 2 && rep_valid)
+                               edges + 1, "before the synchronizer released"));
+            if (edges < 2 && rep_valid)
                 fail($sformatf("rep_valid high at edge %0d after rst_dsp_n rose, %s",
-                               release_edges + 1, "before the synchronizer released"));
-            if (release_edges >= 3 && !s_axis_tready)
+                               edges + 1, "before the synchronizer released"));
+            if (edges >= 3 && !s_axis_tready)
                 fail("s_axis_tready low outside reset");
-            if (release_edges < 3)
-                release_edges <= release_edges + 1;
+            if (edges < 3)
+                release_edges <= edges + 1;
         end
 
         if (powered && rst_dsp_n && s_axis_tready && !ready_seen) begin
@@ -387,8 +410,14 @@ module vence_prd_tb;
     int   dsp_release_edges = 0;
 
     always @(posedge cfg_clk) begin
+        bit dsp_reset_low;
+        dsp_reset_low = !rst_dsp_n || dsp_pulse_for_cfg;
+        dsp_pulse_for_cfg = 1'b0;
+
         if (!rst_dsp_n)
             dsp_release_edges <= 0;
+        else if (dsp_reset_low)
+            dsp_release_edges <= 1;
         else if (dsp_release_edges < ACK_AFTER_DSP_RESET)
             dsp_release_edges <= dsp_release_edges + 1;
 
@@ -401,8 +430,8 @@ module vence_prd_tb;
         end else begin
             if (ack_after_reset && reg_ack)
                 fail("reg_ack high after a cfg_clk reset, with no new request");
-            if (ack_held_low && reg_ack)
-                fail("reg_ack rose while rst_dsp_n was low");
+            if (!ack_previous && reg_ack && ack_held_low)
+                fail("reg_ack rose at a cfg_clk edge with rst_dsp_n low or pulsed since the edge before");
             if (!ack_previous && reg_ack && dsp_release_edges < ACK_AFTER_DSP_RESET)
                 fail($sformatf("reg_ack rose at cfg_clk edge %0d after rst_dsp_n rose, before edge %0d",
                                dsp_release_edges, ACK_AFTER_DSP_RESET));
@@ -415,6 +444,9 @@ module vence_prd_tb;
         end
         ack_previous <= reg_ack;
         req_previous <= reg_req;
+
+        // reg_ack as seen at the next edge was set at this one.
+        ack_held_low <= powered && dsp_reset_low;
     end
 
     // ------------------------------------------------------------------------
@@ -633,9 +665,7 @@ module vence_prd_tb;
         if (reg_ack)
             fail("reg_ack rose within two cfg_clk cycles of the request");
         @(negedge clk_dsp);
-        ack_held_low <= 1'b1;
         pulse_dsp_reset(RESET_PULSE);
-        ack_held_low <= 1'b0;
         await_ack(unused);
         finish_request(1'b1, unused);
         bench_progress++;
@@ -654,6 +684,55 @@ module vence_prd_tb;
         repeat (4)
             @(negedge cfg_clk);
         finish_request(1'b1, unused);
+        bench_progress++;
+    endtask
+
+    // rst_dsp_n is asserted 2 x timing[7:2] + 1 ns after the fourth cfg_clk
+    // edge of the request and held for timing[1:0] + 1 cfg_clk cycles, or for
+    // less than a clk_dsp period with timing[1:0] = 0. The access must then be
+    // served after the reset: a write reads back as written, and a read
+    // returns the argument, the value after the reset. A read first writes
+    // the inverse of the argument, so that a read served before the reset
+    // shows. A write is then repeated, so that a block that lost it holds the
+    // data again for the comparison with release 1.2.
+    task automatic access_cut_by_dsp_reset(input bit write, input logic [11:0] addr, input logic [31:0] argument,
+                                           input logic [7:0] timing);
+        logic [31:0] data;
+        int          delay_code;
+        int          length_code;
+        real         delay_ns;
+        real         pulse_ns;
+
+        delay_code = int'(timing[7:2]);
+        length_code = int'(timing[1:0]);
+        delay_ns = 2.0 * delay_code + 1.0;
+        pulse_ns = (length_code == 0) ? SHORT_PULSE_NS : 40.0 * (length_code + 1);
+        if (!write)
+            register_write(addr, ~argument);
+
+        @(negedge cfg_clk);
+        raise_request(write, addr, write ? argument : 32'h0);
+        repeat (CUT_EDGE)
+            @(posedge cfg_clk);
+        #(delay_ns);
+        if (reg_ack)
+            fail($sformatf("reg_ack rose within %0.3f ns of cfg_clk edge %0d of the request, before the reset",
+                           delay_ns, CUT_EDGE));
+        rst_dsp_n <= 1'b0;
+        #(pulse_ns);
+        rst_dsp_n <= 1'b1;
+        base_cycle = cycle;
+
+        await_ack(data);
+        finish_request(write, data);
+        if (!write && data !== argument)
+            fail($sformatf("register %h reads %h across a clk_dsp reset, expected %h from after the reset",
+                           addr, data, argument));
+        if (write) begin
+            register_check(addr, argument);
+            register_write(addr, argument);
+        end
+        register_check(addr, argument);
         bench_progress++;
     endtask
 
@@ -708,14 +787,18 @@ module vence_prd_tb;
 
     task automatic run_action(input int number);
         logic [7:0]  code;
+        logic [7:0]  timing;
         logic [11:0] addr;
         logic [31:0] argument;
+        realtime     start;
 
         code = action_table[number][79:72];
+        timing = action_table[number][51:44];
         addr = action_table[number][43:32];
         argument = action_table[number][31:0];
         phase = $sformatf("action %0d (code %h, address %h, argument %h)",
                           number - 1, code, addr, argument);
+        start = $realtime;
 
         // Every action from 0x06 on waits until a write beside the stimulus
         // has completed.
@@ -752,6 +835,8 @@ module vence_prd_tb;
             8'h11: register_range(addr, argument);
             8'h12: check_latency(argument);
             8'h13: write_beside(addr, argument);
+            8'h14: access_cut_by_dsp_reset(1'b1, addr, argument, timing);
+            8'h15: access_cut_by_dsp_reset(1'b0, addr, argument, timing);
             default: fail($sformatf("unknown action code %h", code));
         endcase
 
@@ -760,6 +845,12 @@ module vence_prd_tb;
         // Actions that end on a cfg_clk edge return to the clk_dsp negedges.
         if (code >= 8'h06 && code != 8'h08)
             @(negedge clk_dsp);
+
+        // An access that meets a clk_dsp reset may be served later than in
+        // release 1.2, so its comparison allows the register port to differ
+        // within this window.
+        if (code inside {8'h0A, 8'h0D, 8'h14, 8'h15})
+            $display("CROSSING action %0d (code %h) from %0.3f to %0.3f ns", number - 1, code, start, $realtime);
     endtask
 
     // ------------------------------------------------------------------------

@@ -573,6 +573,67 @@ def test_race_free_file(race_outcomes):
 
 
 # ----------------------------------------------------------------------------
+# Accesses cut by a clk_dsp reset
+# ----------------------------------------------------------------------------
+
+def cut_scenario(*accesses):
+    run = sc.Scenario("cut")
+    run.write_setup(reg.THRESHOLD, 0x0800)
+    for code, address, data, delay, length in accesses:
+        run.cut_by_dsp_reset(code, address, data, delay, length)
+        run.act(sc.READ, address)
+    return run
+
+
+def test_cut_accesses_are_served_after_the_reset():
+    run = cut_scenario((sc.WRITE_CUT_BY_DSP_RESET, reg.THRESHOLD, 0x2A01, 0, 1),
+                       (sc.READ_CUT_BY_DSP_RESET, reg.root_address(7), 0, 59, 0))
+    for _, outcome in block.play(run, revision=2):
+        assert outcome.action_values == {1: 0x2A01, 2: reg.default_step(7), 3: reg.default_step(7)}
+
+
+@pytest.mark.parametrize("access, message", [
+    ((sc.WRITE_CUT_BY_DSP_RESET, reg.THRESHOLD, 0x2A01, 60, 1), "between the fourth and the seventh"),
+    ((sc.WRITE_CUT_BY_DSP_RESET, reg.THRESHOLD, 0x1_2A01, 0, 1), "does not read back"),
+    ((sc.READ_CUT_BY_DSP_RESET, reg.ID, 0, 10, 2), "cannot tell"),
+    ((sc.READ_CUT_BY_DSP_RESET, reg.STATUS, 0, 10, 2), "kept by the block"),
+])
+def test_cut_access_is_refused(access, message):
+    with pytest.raises(block.ScenarioError, match=message):
+        block.play(cut_scenario(access), revision=2)
+
+
+def test_timing_of_another_action_is_refused():
+    run = sc.Scenario("timed_write")
+    run.act(sc.WRITE, reg.THRESHOLD, 0x2A01, timing=0x05)
+    with pytest.raises(block.ScenarioError, match="takes no timing"):
+        block.play(run, revision=2)
+
+
+def test_cut_access_during_a_search_is_refused():
+    run = sc.Scenario("cut_search")
+    run.burst({2: beam_words(22, [(22, 10, 40, 100)], 10)}, 600)
+    run.cut_by_dsp_reset(sc.WRITE_CUT_BY_DSP_RESET, reg.THRESHOLD, 0x2A01, 10, 2)
+    with pytest.raises(block.ScenarioError, match="work in progress"):
+        block.play(run, revision=2)
+
+
+# The resets of reset_dsp fall from just after the fourth cfg_clk edge to
+# just before the seventh, for writes and reads, with every length.
+def test_cut_accesses_span_the_window():
+    for accesses in (gen_cases.CUT_WRITES, gen_cases.CUT_READS):
+        delays = [access[-2] for access in accesses]
+        lengths = {access[-1] for access in accesses}
+        assert min(delays) <= 1 and max(delays) == sc.CUT_DELAY_LIMIT
+        assert lengths == set(range(sc.CUT_LENGTH_LIMIT + 1))
+    run = gen_cases.runs_of(2)["reset_dsp"]()
+    codes = [action.code for action in run.actions]
+    assert codes.count(sc.WRITE_CUT_BY_DSP_RESET) == len(gen_cases.CUT_WRITES)
+    assert codes.count(sc.READ_CUT_BY_DSP_RESET) == len(gen_cases.CUT_READS)
+    assert all(action.timing == 0 for action in gen_cases.reset_dsp().actions)
+
+
+# ----------------------------------------------------------------------------
 # Vectors
 # ----------------------------------------------------------------------------
 
@@ -601,7 +662,18 @@ def test_revision_2_vectors_are_current(tmp_path):
             assert committed.read_text() == (tmp_path / name / file_name).read_text(), f"{committed} is out of date"
 
 
-# The 1.1 runs at revision 2 differ only in their reads of ID and 0x018.
+CUT_CODES = (sc.WRITE_CUT_BY_DSP_RESET, sc.READ_CUT_BY_DSP_RESET)
+
+
+# Action lines without the accesses cut by a dsp reset, with the count
+# line corrected
+def without_cut_accesses(lines):
+    entries = [line for line in lines[2:] if int(line[:2], 16) not in CUT_CODES]
+    return lines[:1] + [f"{len(entries):020x}"] + entries
+
+
+# The 1.1 runs at revision 2 differ only in their reads of ID and 0x018,
+# and in the accesses cut by a dsp reset that reset_dsp adds.
 def test_revision_2_changes_only_id_and_enable_reads():
     cases = ROOT_FOLDER / "tests" / "cases"
     changed = set()
@@ -609,6 +681,11 @@ def test_revision_2_changes_only_id_and_enable_reads():
         for file_name in ("setup.hex", "stimulus.hex", "actions.hex", "reports.hex", "registers.hex"):
             first = (cases / name / file_name).read_text().splitlines()
             second = (cases / gen_cases.ECO_FOLDER / name / file_name).read_text().splitlines()
+            if file_name == "actions.hex":
+                kept = without_cut_accesses(second)
+                cut = len(second) - len(kept)
+                assert cut == (len(gen_cases.CUT_WRITES) + len(gen_cases.CUT_READS) if name == "reset_dsp" else 0)
+                second = kept
             assert len(first) == len(second)
             for old, new in zip(first, second):
                 if old != new:
