@@ -7,9 +7,10 @@
 
 module prd_sequencer_tb;
 
-    // Largest INTERVAL, held after a longer gap between two starts
-    localparam int unsigned SATURATED = (1 << 24) - 1;
-    localparam int unsigned CYCLE_LIMIT = 40_000_000;
+    // Largest INTERVAL and LATENCY, held beyond the 24-bit cycle count
+    localparam int unsigned SATURATED   = (1 << 24) - 1;
+    localparam int unsigned COUNT_SPAN  = 1 << 24;
+    localparam int unsigned CYCLE_LIMIT = 70_000_000;
 
     // ------------------------------------------------------------------------
     // Ports
@@ -66,15 +67,39 @@ module prd_sequencer_tb;
     int unsigned last_start = 0;
     bit          failed     = 1'b0;
 
+    // The sequencer counts the edges from reset in 24 bits. count_zero is
+    // the first edge after reset, at which the count reads 0.
+    int unsigned count_zero = 0;
+
     always @(posedge clk) begin
         edge_count <= edge_count + 1;
         if (edge_count >= CYCLE_LIMIT)
             fail($sformatf("cycle limit of %0d reached", CYCLE_LIMIT));
+        if (!rst_n)
+            count_zero <= edge_count + 1;
         if (rst_n && start) begin
             start_edge[start_beam] <= edge_count;
             last_start <= edge_count;
         end
     end
+
+    function automatic int unsigned count_at(input int unsigned edge_number);
+        return (edge_number - count_zero) % COUNT_SPAN;
+    endfunction
+
+    // The count wraps at each edge at which it reads 2^24 - 1.
+    function automatic int unsigned next_wrap(input int unsigned edge_number);
+        return edge_number + SATURATED - count_at(edge_number);
+    endfunction
+
+    // Wraps from the start edge up to the edge before the report leaves
+    function automatic int unsigned wraps_between(input int unsigned first, input int unsigned leave);
+        return (count_at(first) + (leave - first)) / COUNT_SPAN;
+    endfunction
+
+    function automatic int unsigned saturated(input int unsigned cycles);
+        return cycles < SATURATED ? cycles : SATURATED;
+    endfunction
 
     task automatic fail(input string reason);
         if (!failed) begin
@@ -94,6 +119,27 @@ module prd_sequencer_tb;
             @(negedge clk);
     endtask
 
+    // Waits for the falling edge before rising edge `target`. A long wait
+    // ends a quarter period before a falling edge, since a delay that ends on
+    // the edge itself may resume ahead of it.
+    task automatic until_edge(input int unsigned target);
+        if (target > edge_count + 1)
+            #(PERIOD_NS * (target - edge_count - 1) + PERIOD_NS / 4);
+        while (edge_count < target)
+            @(negedge clk);
+        if (edge_count != target)
+            fail($sformatf("stimulus late for edge %0d", target));
+    endtask
+
+    task automatic reset_unit();
+        rst_n <= 1'b0;
+        cycles(2);
+        rst_n <= 1'b1;
+        cycles(2);
+        if (interval !== '0 || latency !== '0)
+            fail("INTERVAL or LATENCY not 0 after reset");
+    endtask
+
     // The period is written at the next rising edge, and the sequencer
     // starts its search at the edge after.
     task automatic search(input logic [2:0] beam);
@@ -111,12 +157,7 @@ module prd_sequencer_tb;
     task automatic search_after(input logic [2:0] beam, input int unsigned gap);
         int unsigned previous;
         previous = last_start;
-        // The long wait ends a quarter period before a falling edge, since a
-        // delay that ends on the edge itself may resume ahead of it.
-        if (edge_count + 1 < previous + gap) begin
-            #(PERIOD_NS * (previous + gap - edge_count - 2) + PERIOD_NS / 4);
-            @(negedge clk);
-        end
+        until_edge(previous + gap - 1);
         search(beam);
         if (last_start - previous != gap)
             fail($sformatf("search of beam %0d started %0d edges after the last, expected %0d",
@@ -154,6 +195,21 @@ module prd_sequencer_tb;
         cycles(4);
         if (latency !== 24'(expected))
             fail($sformatf("LATENCY %0d after %s, expected %0d", latency, what, expected));
+    endtask
+
+    // The last report of the search of `beam` leaves `cycles` edges after
+    // its start, across the given number of wraps of the count.
+    task automatic report_leaves_after(input logic [2:0] beam, input int unsigned cycles,
+                                       input int unsigned wraps, input string what);
+        int unsigned first;
+        int unsigned leave;
+        first = start_edge[beam];
+        if (wraps_between(first, first + cycles) != wraps)
+            fail($sformatf("stimulus: %s crosses %0d wraps of the count, not %0d", what,
+                           wraps_between(first, first + cycles), wraps));
+        until_edge(first + cycles);
+        last_report_leaves(leave);
+        expect_latency(saturated(leave - first), what);
     endtask
 
     // ------------------------------------------------------------------------
@@ -200,11 +256,45 @@ module prd_sequencer_tb;
         last_report_leaves(leave);
         expect_latency(gap, "a shorter latency");
 
-        // Gaps at and beyond the 24-bit count
-        search_after(3'd0, SATURATED);
+        // Latency across wraps of the count
+        // Beam 0's last report waits in the queue for just under 2^24 edges.
+        // Beam 2 starts 100 edges before a wrap, its last report enters the
+        // queue 50 edges after it and leaves 2^24 + 1,700 edges after the
+        // start, across that wrap and the next.
+        search(3'd0);
+        last_report_queued(3'd0);
+        gap = next_wrap(edge_count + 2) - 99 - last_start;
+        search_after(3'd2, gap);
+        expect_interval(gap, "a gap within the count");
+        until_edge(next_wrap(last_start) + 50);
+        last_report_queued(3'd2);
+        report_leaves_after(3'd0, COUNT_SPAN - 1000, 1, "a latency just below 2^24 across a wrap");
+        report_leaves_after(3'd2, COUNT_SPAN + 1700, 2, "a report held past 2^24 cycles");
+
+        // Latency of exactly 2^24, then a gap beyond the count
+        // The last report enters the queue at a wrap.
+        reset_unit();
+        search(3'd3);
+        if (interval !== '0)
+            fail("INTERVAL loaded by the first search after reset");
+        until_edge(next_wrap(edge_count));
+        last_report_queued(3'd3);
+        report_leaves_after(3'd3, COUNT_SPAN, 1, "a latency of 2^24");
+        search_after(3'd5, COUNT_SPAN + 777);
+        expect_interval(COUNT_SPAN + 777, "a gap beyond the count");
+
+        // Latencies up to 2^24 - 1, then the longest counted gap
+        // Beam 6's last report leaves at a wrap, which is not yet counted.
+        reset_unit();
+        search(3'd6);
+        last_report_queued(3'd6);
+        search_after(3'd7, 2000);
+        last_report_queued(3'd7);
+        search_after(3'd5, 2000);
+        report_leaves_after(3'd6, next_wrap(start_edge[6]) - start_edge[6], 0, "a latency that ends at a wrap");
+        report_leaves_after(3'd7, SATURATED, 1, "a latency of 2^24 - 1");
+        search_after(3'd1, SATURATED);
         expect_interval(SATURATED, "the longest counted gap");
-        search_after(3'd7, (1 << 24) + 777);
-        expect_interval((1 << 24) + 777, "a gap beyond the count");
 
         if (!failed)
             $display("BENCH PASS");
