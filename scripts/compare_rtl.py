@@ -33,6 +33,19 @@ RUN_LIMIT = 300
 CURRENT_PREFIX = "current_"
 REFERENCE_PREFIX = "reference_"
 
+# Register accesses that meet a clk_dsp reset are served after the reset
+# by the current RTL and, where the reset came after the acknowledge, during
+# it by release 1.2. Within the windows that the testbench prints for such
+# an action, reg_ack and reg_rdata may therefore differ, and no other port.
+# The codes are the testbench's: write across a dsp reset, access after a
+# dsp reset, and write and read cut by a dsp reset.
+CROSSING_CODES = (0x0A, 0x0D, 0x14, 0x15)
+REGISTER_PORTS = ("reg_ack", "reg_rdata")
+DIFFERENCE_LIMIT = 100000
+
+WINDOW_LINE = re.compile(r"CROSSING action (\d+) \(code ([0-9a-f]{2})\) from (\d+\.\d+) to (\d+\.\d+) ns")
+DIFFERENCE_LINE = re.compile(r"COMPARE DIFF check (\d+) at (\d+\.\d+) ns (\w+) current (\S+) release 1\.2 (\S+)")
+
 
 class Failure(Exception):
     pass
@@ -216,13 +229,14 @@ def wrapper_text(top, ports):
         "    // Comparison",
         "    // ------------------------------------------------------------------------",
         "",
-        "    longint unsigned dsp_cycles = 0;",
-        "    longint unsigned cfg_cycles = 0;",
-        "    longint unsigned checks     = 0;",
-        "    bit              stopped    = 1'b0;",
+        "    longint unsigned dsp_cycles  = 0;",
+        "    longint unsigned cfg_cycles  = 0;",
+        "    longint unsigned checks      = 0;",
+        "    longint unsigned differences = 0;",
         "",
-        "    // Every port that differs at the first failing check is named.",
-        "    task automatic compare(input string moment);",
+        "    // Every port that differs at a check is named, and the script judges",
+        "    // each against the windows that the testbench prints.",
+        "    task automatic compare();",
         "        bit found = 1'b0;",
         "",
         "        checks++;",
@@ -230,15 +244,16 @@ def wrapper_text(top, ports):
     for _, name in outputs:
         lines += [
             f"        if ({name} !== reference_{name}) begin",
-            "            if (!stopped)",
-            f"                $display(\"COMPARE FAIL {name} differs %s (clk_dsp cycle %0d, cfg_clk cycle %0d, %0.3f ns): current %h, release 1.2 %h\",",
-            f"                         moment, dsp_cycles, cfg_cycles, $realtime, {name}, reference_{name});",
+            f"            $display(\"COMPARE DIFF check %0d at %0.3f ns {name} current %h release 1.2 %h\",",
+            f"                     checks, $realtime, {name}, reference_{name});",
             "            found = 1'b1;",
             "        end",
         ]
     lines += [
-        "        if (found) begin",
-        "            stopped = 1'b1;",
+        "        if (found)",
+        "            differences++;",
+        f"        if (differences > {DIFFERENCE_LIMIT}) begin",
+        f"            $display(\"COMPARE FAIL more than {DIFFERENCE_LIMIT} differing checks\");",
         "            $finish;",
         "        end",
         "    endtask",
@@ -246,19 +261,19 @@ def wrapper_text(top, ports):
         "    // Both edges of both clocks",
         "    always @(posedge clk_dsp) begin",
         "        dsp_cycles++;",
-        "        compare(\"at the clk_dsp rising edge\");",
+        "        compare();",
         "    end",
         "",
         "    always @(negedge clk_dsp)",
-        "        compare(\"at the clk_dsp falling edge\");",
+        "        compare();",
         "",
         "    always @(posedge cfg_clk) begin",
         "        cfg_cycles++;",
-        "        compare(\"at the cfg_clk rising edge\");",
+        "        compare();",
         "    end",
         "",
         "    always @(negedge cfg_clk)",
-        "        compare(\"at the cfg_clk falling edge\");",
+        "        compare();",
         "",
         "    // Between edges",
         "    // A difference that appears at any time step is checked again",
@@ -272,11 +287,12 @@ def wrapper_text(top, ports):
         "    always @(posedge outputs_differ) begin",
         "        #0.001;",
         "        if (outputs_differ)",
-        "            compare(\"1 ps after an output change\");",
+        "            compare();",
         "    end",
         "",
         "    final",
-        "        $display(\"COMPARE CYCLES clk_dsp %0d cfg_clk %0d checks %0d end %0.3f ns\", dsp_cycles, cfg_cycles, checks, $realtime);",
+        "        $display(\"COMPARE CYCLES clk_dsp %0d cfg_clk %0d checks %0d differing %0d end %0.3f ns\",",
+        "                 dsp_cycles, cfg_cycles, checks, differences, $realtime);",
         "",
         "endmodule",
     ]
@@ -337,8 +353,64 @@ def run_name(plusargs):
     return ",".join(argument.lstrip("+") for argument in plusargs.split())
 
 
+# Windows of the accesses that meet a clk_dsp reset, and the differing
+# checks, from the run's output. Any line of either kind that does not parse
+# fails the run.
+def read_windows(lines):
+    windows = []
+    for line in lines:
+        if not line.startswith("CROSSING"):
+            continue
+        match = WINDOW_LINE.fullmatch(line.strip())
+        if not match:
+            raise Failure(f"unparsed window line '{line.strip()}'")
+        action, code, begin, end = int(match[1]), int(match[2], 16), float(match[3]), float(match[4])
+        if code not in CROSSING_CODES:
+            raise Failure(f"window of action {action} with code {code:02x}, which meets no clk_dsp reset")
+        if end < begin:
+            raise Failure(f"window of action {action} ends before it begins")
+        windows.append((begin, end, action, code))
+    return windows
+
+
+def read_differences(lines):
+    differences = []
+    for line in lines:
+        if not line.startswith("COMPARE DIFF"):
+            continue
+        match = DIFFERENCE_LINE.fullmatch(line.strip())
+        if not match:
+            raise Failure(f"unparsed difference line '{line.strip()}'")
+        differences.append((int(match[1]), float(match[2]), match[3], match[4], match[5]))
+    return differences
+
+
+# Number of differing checks inside the windows, or Failure at the first
+# check with a difference outside every window or in a port other than the
+# register port's outputs. Every port that differs at that check is named.
+def judge(differences, windows):
+    checks = {}
+    for check, time, port, current, reference in differences:
+        checks.setdefault(check, (time, []))[1].append((port, current, reference))
+    for check in sorted(checks):
+        time, ports = checks[check]
+        window = next((window for window in windows if window[0] <= time <= window[1]), None)
+        if window is None:
+            where = "outside the windows of the accesses that meet a clk_dsp reset"
+            wrong = ports
+        else:
+            where = (f"in the window of action {window[2]} (code {window[3]:02x}), where only "
+                     f"{' and '.join(REGISTER_PORTS)} may differ")
+            wrong = [entry for entry in ports if entry[0] not in REGISTER_PORTS]
+        if wrong:
+            raise Failure("; ".join(f"{port} differs at {time:.3f} ns (check {check}) {where}: current {current}, "
+                                    f"release 1.2 {reference}" for port, current, reference in wrong))
+    return len(checks)
+
+
 def simulate(binary, plusargs, period_ns, cfg_period_ns, log):
-    result = {"name": run_name(plusargs), "dsp": 0, "cfg": 0, "bench": "none", "good": False}
+    result = {"name": run_name(plusargs), "dsp": 0, "cfg": 0, "bench": "none", "good": False, "windows": 0,
+              "inside": 0}
     command = [str(binary)] + plusargs.split() + [f"+period_ns={period_ns:g}"]
     try:
         run = subprocess.run(command, capture_output=True, text=True, timeout=RUN_LIMIT, cwd=ROOT)
@@ -349,7 +421,7 @@ def simulate(binary, plusargs, period_ns, cfg_period_ns, log):
     log.write_text(output)
     lines = output.splitlines()
 
-    differences = [line for line in lines if line.startswith("COMPARE FAIL")]
+    stops = [line for line in lines if line.startswith("COMPARE FAIL")]
     verdicts = [line for line in lines if line.startswith("BENCH ")]
     errors = [line for line in lines if line.startswith("%Error") or "Assertion failed" in line]
     counts = [line for line in lines if line.startswith("COMPARE CYCLES")]
@@ -358,9 +430,14 @@ def simulate(binary, plusargs, period_ns, cfg_period_ns, log):
     elif any(v.startswith("BENCH FAIL") for v in verdicts):
         result["bench"] = "fail"
 
+    differing = 0
     if counts:
         fields = counts[-1].split()
-        result["dsp"], result["cfg"], end_ns = int(fields[3]), int(fields[5]), float(fields[9])
+        if len(fields) != 13:
+            result["message"] = f"unparsed cycle line '{counts[-1]}'"
+            return result
+        result["dsp"], result["cfg"], differing, end_ns = int(fields[3]), int(fields[5]), int(fields[9]), \
+            float(fields[11])
     else:
         end_ns = 0.0
 
@@ -368,9 +445,20 @@ def simulate(binary, plusargs, period_ns, cfg_period_ns, log):
     expected_dsp = end_ns / period_ns
     expected_cfg = end_ns / cfg_period_ns
 
-    if differences:
-        result["message"] = "; ".join(line[len("COMPARE FAIL "):] for line in differences)
-    elif errors:
+    try:
+        windows = read_windows(lines)
+        differences = read_differences(lines)
+        result["windows"] = len(windows)
+        if stops:
+            raise Failure("; ".join(line[len("COMPARE FAIL "):] for line in stops))
+        if counts and differing != len({difference[0] for difference in differences}):
+            raise Failure(f"{differing} differing checks counted, {len({d[0] for d in differences})} reported")
+        result["inside"] = judge(differences, windows)
+    except Failure as error:
+        result["message"] = str(error)
+        return result
+
+    if errors:
         result["message"] = f"simulator error: {errors[0]}"
     elif run.returncode != 0:
         result["message"] = f"simulation exit {run.returncode}"
@@ -384,7 +472,11 @@ def simulate(binary, plusargs, period_ns, cfg_period_ns, log):
                              f"{expected_dsp:.0f} and {expected_cfg:.0f} expected in {end_ns:.0f} ns")
     else:
         result["good"] = True
-        result["message"] = "equal at every check"
+        if result["inside"]:
+            result["message"] = (f"equal at every check outside {result['windows']} windows, "
+                                 f"{result['inside']} differing checks inside them")
+        else:
+            result["message"] = "equal at every check"
     return result
 
 
@@ -451,19 +543,26 @@ def compare(options):
 
     # Summary
     width = max(len(result["name"]) for result in results)
-    print(f"\n{'Run':<{width}}  {'clk_dsp cycles':>14}  {'cfg_clk cycles':>14}  {'Ports':>5}  {'Bench':<5}  Result")
+    print(f"\n{'Run':<{width}}  {'clk_dsp cycles':>14}  {'cfg_clk cycles':>14}  {'Ports':>5}  {'Windows':>7}  "
+          f"{'Inside':>6}  {'Bench':<5}  Result")
     for result in results:
         print(f"{result['name']:<{width}}  {result['dsp']:>14,}  {result['cfg']:>14,}  {len(outputs):>5}  "
-              f"{result['bench']:<5}  {'PASS' if result['good'] else 'FAIL'}  {result['message']}")
+              f"{result['windows']:>7}  {result['inside']:>6}  {result['bench']:<5}  "
+              f"{'PASS' if result['good'] else 'FAIL'}  {result['message']}")
     failed = [result for result in results if not result["good"]]
     print(f"\nPorts compared ({bits} bits) on both edges of clk_dsp and cfg_clk: "
           f"{', '.join(name for _, name in outputs)}")
+    print(f"Windows are those of the actions whose access meets a clk_dsp reset (codes "
+          f"{', '.join(f'{code:02x}' for code in CROSSING_CODES)}), where only "
+          f"{' and '.join(REGISTER_PORTS)} may differ. Inside counts the differing checks in them.")
     print(f"Logs in {folder / 'runs'}")
     if failed:
         print(f"FAIL  {len(failed)} of {len(results)} runs differ from release 1.2 or fail")
         return 1
     selected = "" if len(runs) == len(bench["plusargs"]) else f" (selected runs of {len(bench['plusargs'])})"
-    print(f"PASS  {len(results)} runs equal to release 1.2 in every cycle{selected}")
+    inside = sum(result["inside"] for result in results)
+    print(f"PASS  {len(results)} runs equal to release 1.2 in every cycle outside the windows, "
+          f"{inside} differing checks inside them{selected}")
     return 0
 
 
