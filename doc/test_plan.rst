@@ -50,8 +50,9 @@ begin with ``//`` comment lines.
                                   beam, [15:0] TDATA; or, with [19] set, a pause of
                                   [31:20] x 64 cycles that sends nothing
    ``actions.hex``     80 bits    one action: [79:72] code, [71:52] the stimulus entry before
-                                  which it runs (0xFFFFF after the last), [43:32] address,
-                                  [31:0] argument
+                                  which it runs (0xFFFFF after the last), [51:44] the reset
+                                  timing of actions 0x14 and 0x15, [43:32] address, [31:0]
+                                  argument
    ``reports.hex``     64 bits    one expected report, in the order in which they leave
    ``registers.hex``   64 bits    one register read at the end of the run: [43:32] address,
                                   [31:0] expected data
@@ -62,7 +63,7 @@ begin with ``//`` comment lines.
 Stimulus entries are numbered from 0, the count not included. The idle cycles
 of a sample count from the transfer of the previous sample, those of the first
 sample from the first cycle in which ``s_axis_tready`` is high, and those of a
-sample after an action that pulses ``rst_dsp_n`` (0x08, 0x0A, 0x0B or 0x0D)
+sample after an action that pulses ``rst_dsp_n`` (0x08, 0x0A, 0x0B, 0x0D, 0x14 or 0x15)
 from the cycle in which ``rst_dsp_n`` rises, so that with 0 idle cycles it is
 presented in the first cycle after the reset ends. A pause counts from the same
 points, and the idle cycles of the sample after it count from its end. A
@@ -120,6 +121,14 @@ next table. A register access is a whole four-phase handshake.
                                        stimulus goes on while the write crosses. A later action
                                        from 0x06 on, or a register access, waits until the write
                                        has completed
+   0x14    write cut by a dsp reset    address and data; ``rst_dsp_n`` is asserted [51:46] x 2 + 1 ns
+                                       after the fourth cfg_clk edge of the request and held for
+                                       [45:44] + 1 cfg_clk cycles, or for 5 ns with [45:44] = 0;
+                                       the address must then read the data, and the write is
+                                       repeated and read back again
+   0x15    read cut by a dsp reset     address and expected data; the address is written with the
+                                       inverse of the argument, then read with the reset of 0x14,
+                                       and that read and one more must return the argument
    ======  ==========================  ==============================================================
 
 A run ends when every stimulus entry and action is done. The testbench then
@@ -162,9 +171,10 @@ specification rule that each one covers.
                         search after the written entry's pair has been read, STATUS and       STATUS, ROOT
                         COUNTS read in mid-search, and repeated reads of all 64 ROOT          read during a
                         entries through both searches                                         search
-   ``reset_dsp``        ``rst_dsp_n`` in mid-burst, in mid-write and after ``reg_ack`` has    R5, R6,
-                        risen with ``reg_req`` still high, a sample and a request in the      statistics
-                        first cycle after it ends; INTERVAL read as a range after two         reset
+   ``reset_dsp``        ``rst_dsp_n`` in mid-burst, in mid-write, between the acknowledge     R5, R6,
+                        and ``reg_ack`` of 20 writes and reads, and after ``reg_ack`` has     statistics
+                        risen with ``reg_req`` still high, a sample and a request in the      reset
+                        first cycle after it ends; INTERVAL read as a range after two
                         searches, then INTERVAL and LATENCY read as 0 after a reset, and
                         INTERVAL and LATENCY read exactly after one more search
    ``reset_cfg``        ``rst_cfg_n`` in mid-read while the DSP side runs a search, and a     R5
@@ -178,6 +188,33 @@ specification rule that each one covers.
 The outcome of each run is fixed by its vectors. Where a register write meets
 a search, the scenario places it thousands of cycles from the point at which
 the value is read, so the outcome does not depend on the crossing's latency.
+
+The register port is checked against ``rst_dsp_n`` in every run. ``reg_ack``
+must not rise at a cfg_clk edge at which ``rst_dsp_n`` is low or has pulsed
+since the edge before, nor before the eighth cfg_clk edge after ``rst_dsp_n``
+rises. A pulse shorter than a clock period counts as a reset at the next edge
+of either clock. The bound of eight edges follows from the register crossing
+(specification, section 3.2). The cfg_clk copy of the reset is low at the
+first two edges after the release, and a request that is in flight at an
+edge where it is low is carried across again, so the first request that
+completes is loaded at the second edge at the earliest. Its acknowledge is
+then seen at the fourth edge, the request falls at the fifth, and the fall
+of the acknowledge is seen at the seventh. One action 0x0D of ``reset_dsp``
+meets the bound exactly.
+
+Actions 0x14 and 0x15 cut a register access by a clk_dsp reset after the
+clk_dsp side has performed it and the cfg side has seen its acknowledge,
+which happens by the fourth cfg_clk edge of the request, and before
+``reg_ack`` rises at the seventh. ``reset_dsp`` runs eleven writes
+(THRESHOLD, ROOT[9] and BEAM_ENABLE) and nine reads (THRESHOLD and IDLE_GAP),
+with the reset asserted from 1 ns after the fourth edge to 1 ns before the
+seventh, at different phases of clk_dsp, and held for 2, 3 or 4 cfg_clk
+cycles or for 5 ns. Each write must read back as written after the reset,
+and each read must return the reset value where the register held its
+inverse before. The model refuses a cut access whose reset would not fall
+in that window, a read of a register whose value the reset does not change,
+and one that meets a search. These cases are added to the vectors of
+revision 2 only.
 
 The model plays every run at several sets of internal latencies, at 4 and at 8
 lanes, and refuses a scenario whose reports or exact register values, LANES
@@ -225,8 +262,13 @@ and the expected values do not.
 
 ``tb/prd_sequencer_tb.sv`` drives ``prd_sequencer`` alone through its own
 ports and reads INTERVAL and LATENCY from its outputs in every case below. It
-runs 33.6 million cycles, about 21 s in Verilator, because a unit this small
-reaches the 24-bit count in seconds where the top level would take minutes.
+runs about 67 million cycles, about 50 s in Verilator, because a unit this
+small passes the 24-bit count in seconds where the top level would take
+minutes. The cases after the shorter latency form three stretches, with a
+reset of the unit before the second and the third, because LATENCY keeps its
+largest value. The bench knows the edge at which the count starts after each
+reset, and checks that each latency case crosses the intended number of
+wraps of the count.
 
 .. table:: Unit testbench cases
 
@@ -238,18 +280,29 @@ reaches the 24-bit count in seconds where the top level would take minutes.
    gaps of 8,000 and 7,000 edges               INTERVAL equal to the gap
    last report after the next search started   LATENCY counted from the report's own search
    shorter latency                             LATENCY unchanged
-   gap of 2^24 - 1 edges                       INTERVAL 2^24 - 1
+   last report queued for 2^24 - 1,000 edges,  LATENCY 2^24 - 1,000
+   across a wrap of the count
+   last report queued 50 edges after a wrap    LATENCY 2^24 - 1, saturated
+   and leaving 2^24 + 1,700 edges after a
+   start 100 edges before it
+   reset, then a latency of exactly 2^24,      LATENCY 2^24 - 1, saturated
+   with the last report queued at a wrap
    gap of 2^24 + 777 edges                     INTERVAL 2^24 - 1, saturated
+   reset, then a latency that ends at a wrap   LATENCY exact, the wrap not counted
+   latency of 2^24 - 1 edges                   LATENCY 2^24 - 1
+   gap of 2^24 - 1 edges                       INTERVAL 2^24 - 1
    ==========================================  =================================================
 
 ``make unit-bench`` (``scripts/unit_bench.py``) runs it on the RTL and on each
 mutant listed in ``tests/cases/sequencer_mutants.txt``, a copy of
 ``prd_sequencer.sv`` with the listed lines changed. It fails unless the RTL
 passes and every mutant ends in ``BENCH FAIL``, and it stops when a listed
-line no longer holds the listed text. The list holds mutants 22 and 102 of the
-sign-off draw, written out as the draw describes them. The unit testbench is
-not one of sign-off's benches, so the sign-off draw does not count what it
-catches.
+line no longer holds the listed text. The list holds mutants 1, 24 and 104 of
+the sign-off draw, written out as the draw describes them. Mutant 1 changes
+the wrap count only where ``start_wraps`` takes it, so it is written out at
+that line. The unit testbench is not one of sign-off's benches, so the
+sign-off draw does not count what it catches. ``make unit-bench`` builds the
+bench with ``-O2``, which takes about a third off its run time.
 
 5 Mutants
 =========
@@ -619,11 +672,12 @@ The runs of release 1.2 leave the weaknesses below:
 =============
 
 Release 1.3 is a new implementation of the revision 2 function for lower
-power. The testbench of release 1.2 and its cases in ``tests/cases/eco`` are
-kept exactly as they signed off 1.2, so no run is added to them. The clock
-gates and register enables of 1.3 change no output, which that testbench
-cannot show, and two checks of their own cover them: the comparison with the
-1.2 RTL and the gate testbench.
+power. The twelve runs of the testbench and their cases in
+``tests/cases/eco`` are those that signed off release 1.2, except that
+``reset_dsp`` also cuts register accesses by a clk_dsp reset (section 3).
+The clock gates and register enables of 1.3 change no output, which the
+testbench cannot show, and two checks of their own cover them: the
+comparison with the 1.2 RTL and the gate testbench.
 
 7.1 Comparison with the 1.2 RTL
 -------------------------------
@@ -639,10 +693,41 @@ every cycle. The 1.2 RTL is rebuilt from ``rtl/`` and the committed patch in
 reference, a patch that does not apply, a testbench failure and a run with
 fewer cycles than its length fail the comparison.
 
-``tests/test_compare_rtl.py`` shows it failing on bad inputs: a report queue
-that takes each report one cycle late, on which all twelve testbench runs
-pass, fails the comparison at ``rep_valid``, and so do a corrupted manifest
-and a manifest with a line missing.
+The outputs must be equal at every check except inside the window of an
+action whose access meets a clk_dsp reset (0x0A, 0x0D, 0x14 and 0x15), and
+there only ``reg_ack`` and ``reg_rdata`` may differ. The current RTL serves
+such an access after the reset, where release 1.2 acknowledges an access cut
+by the reset during it and does not repeat it, and a request that is in
+flight while the cfg_clk copy of the reset is low is carried across a second
+time. The testbench prints each window, from the start of the action to its
+end. Every cut write is written and read again before its window ends, so
+that a block that lost it holds the same data as the other. A difference
+outside every window, one in another port inside a window, and a window or
+difference line that does not parse fail the run, and each run prints its
+windows and the number of differing checks inside them.
+
+The comparison results are given in the next table.
+
+.. table:: Comparison of the current RTL with release 1.2 (``make compare-rtl``)
+
+   ==================  =======  ==============================================================
+   Run                 Windows  Result
+   ==================  =======  ==============================================================
+   ``reset_dsp``       23       6,789 differing checks inside the windows, in the first 0x0D,
+                                0x0A and all 20 cut accesses, and equal outside them
+   ``enable_reset``    2        147 differing checks inside the windows, in 0x0D and 0x0A, and
+                                equal outside them
+   the other ten runs  0        equal at every check
+   ==================  =======  ==============================================================
+
+``tests/test_compare_rtl.py`` shows it failing on bad inputs, each a copy of
+the 1.2 RTL on which the chosen testbench run passes. A report queue that
+takes each report one cycle late fails at ``rep_valid`` and ``rep_data``, a
+``reg_rdata`` cleared when a write completes fails ``registers`` outside any
+window, and a ``scan_out`` that rises while a request crosses with the cfg_clk
+copy of the reset low fails ``enable_reset`` inside a window. A corrupted
+manifest, a manifest with a line missing, a patch that does not apply and
+unparsed or misplaced window and difference lines fail too.
 
 7.2 Gate testbench
 ------------------
@@ -701,22 +786,26 @@ sequencer register is moved behind an explicit gate.
 7.3 Surviving mutants
 ---------------------
 
-Three mutants of sign-off's draw survive the testbench on the 1.3 RTL, as
-the next table gives.
+Three mutants of sign-off's draw survive the testbench on the current RTL,
+as the next table gives.
 
 .. table:: Surviving mutants of release 1.3
 
    ======  ==========================  =============================================  ===============================
    Number  Line                        Change                                         Caught by
    ======  ==========================  =============================================  ===============================
+   1       ``prd_sequencer.sv`` 207    bit 0 of ``wraps + 2'd1`` stuck at 0 where     unit testbench (section 4)
+                                       ``start_wraps`` counts the wraps
    95      ``prd_report_queue.sv`` 78  ``stored_q != 3'd0`` stuck at 0 in the queue   none (equivalent, below)
                                        gate's enable
-   97      ``prd_sequencer.sv`` 159    ``since_start`` never reset                    none (no output, section 6.5)
-   103     ``prd_sequencer.sv`` 170    ``since_start != '1`` stuck at 1               unit testbench (section 4)
+   104     ``prd_sequencer.sv`` 170    ``since_start != '1`` stuck at 1               unit testbench (section 4)
    ======  ==========================  =============================================  ===============================
 
-Mutants 97 and 103 are mutants 96 and 102 of release 1.2 under new numbers,
-since the draw counts the sites of the new RTL.
+Mutant 104 is mutant 102 of release 1.2 under a new number, since the draw
+counts the sites of the current RTL. Mutant 1 shows only in a latency of
+2^24 cycles or more whose last report enters the queue after a wrap of the
+count, which no run of the testbench reaches. Mutant 97 (``since_start``
+never reset) is proved equivalent by sign-off and is not a survivor.
 
 Mutant 95, and mutant 19 of the gate testbench, remove the store count from
 the report queue gate's enable. In every state reached from reset, a stored
@@ -745,3 +834,19 @@ block can tell the mutant apart. The gate testbench lists it as a miss.
 * The reference of the select gate's enable in the gate testbench is built
   from the select unit's next-state equations, so it is not independent of
   the RTL.
+* The reset of actions 0x14 and 0x15 is timed from the cfg_clk edges of the
+  request. At the clocks of the specification the clk_dsp side has performed
+  the access and the cfg side has seen its acknowledge by the fourth edge,
+  but the testbench sees neither, so at other clocks a case could fall
+  outside its window without failing.
+* Every cut access meets an idle block. None meets a search, a ROOT read
+  that waits for the correlator or a write beside the stimulus.
+* The comparison allows ``reg_ack`` and ``reg_rdata`` to differ anywhere in a
+  window, so a difference there that the crossing does not explain is not
+  told apart.
+* The saturating branches of the latency (``prd_sequencer.sv`` lines 207
+  and 289) are reached by the unit testbench only, so sign-off's coverage
+  counts them as missed.
+* The unit testbench reaches neither a search that starts exactly at a wrap
+  of the count nor the hold of the wrap count at 2, which takes more than
+  2^25 cycles, so a fault in either alone is not seen.
