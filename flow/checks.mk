@@ -33,8 +33,9 @@ $(NETLIST): $(FINAL_ODB)
 scan-shift: $(NETLIST)
 	python3 scripts/scan_shift.py $< --work $(CHECKS)/scan_shift
 
-xcheck:
-	python3 scripts/xcheck.py $(DESIGN_JSON) --work $(CHECKS)/xcheck
+xcheck: $(NETLIST)
+	python3 scripts/xcheck.py $< --work $(CHECKS)/xcheck
+	python3 -m pytest -q tests/test_xcheck.py
 
 check-current: $(FINAL_ODB)
 	openroad -threads $(THREADS) -python -no_init -exit scripts/check_current.py $< $(SIGNOFF_OUT)/ir $(TECH_LEF)

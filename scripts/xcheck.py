@@ -1,18 +1,19 @@
 #!/usr/bin/env python3
 # ============================================================================
 # xcheck.py
-# Four-state reset simulation of the RTL in Icarus
+# Four-state reset simulation of a netlist in Icarus
 # ============================================================================
 
 import argparse
-import json
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
 
 BUILD_LIMIT = 600
 RUN_LIMIT   = 600
+Q_DELAY_NS  = 0.1
 
 
 def fail(message):
@@ -35,28 +36,55 @@ def run(command, limit, log):
     return result.returncode, lines
 
 
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# Icarus passes a zero-delay clock edge on at once, so a flop early on the
+# clock tree changes its Q before a flop further down takes its D, and bits
+# are lost. The Q and Q_N buffers of every flip-flop and latch are given a
+# delay shorter than any clock phase, which keeps the unknowns they hold.
+def cell_models(source, copy):
+    modules = re.split(r"(?m)^(?=module\s)", source.read_text())
+    delayed = 0
+    for index, module in enumerate(modules):
+        if not module.startswith("module"):
+            continue
+        name = module.split()[1]
+        module, count = re.subn(r"(?m)^(\s*buf\s*)\((Q|Q_N)\s*,", rf"\1#({Q_DELAY_NS}) (\2,", module)
+        sequential = re.search(r"(?m)^\s*ihp_(dff|latch)\w*\s*\(\s*int_fwire_IQ\s*,", module) is not None
+        if sequential != (count > 0):
+            fail(f"cannot find the outputs of {name} in {source}")
+        delayed += sequential
+        modules[index] = module
+    if delayed == 0:
+        fail(f"no flip-flop or latch found in {source}")
+    Path(copy).write_text("".join(modules))
+    return delayed
+
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
 def main():
-    parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset.")
-    parser.add_argument("design", nargs="?", default="design.json")
+    parser = argparse.ArgumentParser(description="Check that no control output of a netlist is unknown after reset.")
+    parser.add_argument("netlist")
     parser.add_argument("--work", default="build/checks/xcheck")
     arguments = parser.parse_args()
 
     if "PDK_ROOT" not in os.environ:
         fail("PDK_ROOT is not set")
-    try:
-        design = json.loads(Path(arguments.design).read_text())
-        sources = [Path(f) for f in design["files"]]
-        includes = [f"-I{d}" for d in design.get("inc", [])]
-    except (OSError, ValueError, KeyError) as error:
-        fail(f"cannot read the file list from {arguments.design} ({error})")
-
+    netlist = Path(arguments.netlist)
+    if not netlist.is_file():
+        fail(f"netlist {netlist} is missing")
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
-    models = [kit / "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-              kit / "sg13g2_stdcell/verilog/sg13g2_udp.v",
+    cells = kit / "sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    models = [kit / "sg13g2_stdcell/verilog/sg13g2_udp.v",
               kit / "sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
               kit / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
     testbench = Path(__file__).with_suffix(".sv")
-    missing = [str(p) for p in [testbench] + sources + models if not p.is_file()]
+    missing = [str(p) for p in [testbench, cells] + models if not p.is_file()]
     if missing:
         fail(f"missing {', '.join(missing)}")
 
@@ -64,17 +92,24 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     image = work / "xcheck.vvp"
     image.unlink(missing_ok=True)
+    delayed = cell_models(cells, work / "cells.v")
+    print(f"xcheck: {netlist}, Q delayed by {Q_DELAY_NS} ns in {delayed} flip-flop and latch models")
 
-    code, lines = run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "xcheck_tb", "-o", str(image)] + includes
-                      + [str(p) for p in [testbench] + sources + models], BUILD_LIMIT, work / "build.log")
+    # Build
+    code, lines = run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "xcheck_tb", "-o", str(image)]
+                      + [str(p) for p in [testbench, netlist, work / "cells.v"] + models],
+                      BUILD_LIMIT, work / "build.log")
     if code != 0 or not image.is_file():
         print("\n".join(lines[-20:]))
         fail(f"iverilog stopped with exit code {code}, log in {work / 'build.log'}")
 
+    # Run
     code, lines = run(["vvp", "-n", str(image)], RUN_LIMIT, work / "run.log")
     print("\n".join(line for line in lines if line.startswith(("ERROR", "xcheck", "XCHECK"))))
-    if code != 0 or "XCHECK PASS" not in lines:
-        fail(f"see {work / 'run.log'}")
+    if code != 0:
+        fail(f"vvp stopped with exit code {code}, log in {work / 'run.log'}")
+    if "XCHECK PASS" not in lines:
+        fail(f"no XCHECK PASS line, log in {work / 'run.log'}")
     print("PASS xcheck: no control output unknown after reset")
 
 

@@ -107,6 +107,10 @@ module xcheck_tb;
         in_reset  = 1'b0;
         repeat (RUN_CYCLES) @(posedge cfg_clk);
 
+        // Let the last edge be judged first, since both processes wake on
+        // it in no set order
+        #1;
+
         // A reset that never ends would pass the checks above
         if (s_axis_tready !== 1'b1) begin
             errors++;
