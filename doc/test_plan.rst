@@ -729,13 +729,44 @@ holds whenever the store count is not zero, the gate opens in the same
 cycles with or without the term, and no run at the ports or inside the
 block can tell the mutant apart. The gate testbench lists it as a miss.
 
-7.4 Known weaknesses
+7.4 Four-state reset simulation
+-------------------------------
+
+``make -f flow/checks.mk xcheck`` (``scripts/xcheck.py`` with the testbench
+``scripts/xcheck.sv``) simulates the netlist that the same makefile writes
+from the final database, in Icarus with the kit's cell and SRAM models, so
+every flip-flop, latch and SRAM word starts unknown. Both resets are high
+from time zero and fall together after four cfg_clk cycles, because a
+simulated asynchronous reset acts only on its falling edge. They rise
+together eight cfg_clk cycles later, and the block then runs idle for 64
+cfg_clk cycles with ``scan_en`` and ``scan_mode`` low. From the fall of the
+resets on, every edge of either clock is judged. The check fails if any bit
+of ``s_axis_tready``, ``rep_valid``, ``reg_ack``, ``rep_data`` or
+``reg_rdata`` is unknown, if ``s_axis_tready``, ``rep_valid`` or ``reg_ack``
+is not low during the reset, or if ``s_axis_tready`` is not high at the end.
+
+The kit's models have no delays, and Icarus passes a clock edge through the
+buffers of the clock tree at once, so a flip-flop early on the tree would
+change its output before one further down takes its input. The check
+therefore runs on a copy of the cell models in which the Q and Q_N outputs
+of every flip-flop and latch have a delay of 0.1 ns. The clock gate model is
+used as the kit gives it, and no register is set to a value.
+
+A missing netlist, an error from ``iverilog`` or ``vvp``, a time-out and a
+run without its pass line fail the check. ``tests/test_xcheck.py``, which
+the same target runs, shows each of these on a netlist of three registers
+with the block's ports, and a register with its reset tied off failing with
+``reg_ack`` unknown.
+
+7.5 Known weaknesses
 --------------------
 
 * Both the comparison and the gate testbench start Verilator's two-state
   registers at zero or at random values, so a difference that only an
-  unknown start would show is not seen. The four-state reset simulation of
-  the final netlist covers the reset.
+  unknown start would show is not seen. The four-state simulation of
+  section 7.4 starts from unknown values on the final netlist but runs only
+  the reset and idle cycles, so an unknown that traffic would bring out is
+  not seen there either.
 * Both copies in the comparison use the same model of the kit's clock gate.
 * The testbench holds ``scan_en`` and ``scan_mode`` low, so ``scan_out`` is
   compared in functional mode only. The test enable is checked at RTL for
