@@ -11,9 +11,13 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from scan_shift import read_netlist, rename_clashes  # noqa: E402
+
 BUILD_LIMIT = 600
 RUN_LIMIT   = 600
 Q_DELAY_NS  = 0.1
+TOP         = "vence_prd"
 
 
 def fail(message):
@@ -95,9 +99,18 @@ def main():
     delayed = cell_models(cells, work / "cells.v")
     print(f"xcheck: {netlist}, Q delayed by {Q_DELAY_NS} ns in {delayed} flip-flop and latch models")
 
+    # An instance that shares its name with a net is illegal Verilog, which
+    # Icarus rejects. The copy for simulation renames such instances.
+    try:
+        instances, _ = read_netlist(netlist, TOP)
+    except (OSError, ValueError) as error:
+        fail(str(error))
+    clashes = rename_clashes(netlist, instances, work / "netlist.v")
+    print(f"xcheck: {len(instances)} instances, {len(clashes)} renamed for sharing their name with a net")
+
     # Build
     code, lines = run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "xcheck_tb", "-o", str(image)]
-                      + [str(p) for p in [testbench, netlist, work / "cells.v"] + models],
+                      + [str(p) for p in [testbench, work / "netlist.v", work / "cells.v"] + models],
                       BUILD_LIMIT, work / "build.log")
     if code != 0 or not image.is_file():
         print("\n".join(lines[-20:]))

@@ -66,18 +66,23 @@ module vence_prd (cfg_clk, clk_dsp, reg_ack, reg_req, reg_write, rep_ready, rep_
     .D(reg_ack),
     .SCD(scan_in[2]),
     .SCE(scan_en));
- assign ft_out = {136{zero}};
- assign reg_rdata = {32{zero}};
- assign rep_data = {64{zero}};
- assign scan_out = {17{zero}};
-endmodule
-"""
+{ties}endmodule
+""".format(ties="".join(f" assign {bus}[{bit}] = zero;\n"
+                         for bus, width in (("ft_out", 136), ("reg_rdata", 32), ("rep_data", 64), ("scan_out", 17))
+                         for bit in range(width)))
 
 
 def write(folder, text):
     path = folder / "netlist.v"
     path.write_text(text)
     return path
+
+
+# A second module in the file, with one instance in the block, ends or
+# stalls the simulation
+def with_process(process):
+    return NETLIST.replace("endmodule", " process_cell process ();\nendmodule") + \
+        f"\nmodule process_cell ();\n initial {process}\nendmodule\n"
 
 
 def check(netlist, folder):
@@ -114,13 +119,13 @@ def test_unknown_cell_fails(tmp_path):
 
 
 def test_missing_pass_line_fails(tmp_path):
-    code, output = check(write(tmp_path, NETLIST.replace("endmodule", "initial #100 $finish;\nendmodule")), tmp_path)
+    code, output = check(write(tmp_path, with_process("#100 $finish;")), tmp_path)
     assert code != 0, output
     assert "no XCHECK PASS line" in output, output
 
 
 def test_time_out_fails(tmp_path, monkeypatch, capsys):
-    netlist = write(tmp_path, NETLIST.replace("endmodule", "initial forever #0;\nendmodule"))
+    netlist = write(tmp_path, with_process("forever #0;"))
     monkeypatch.setattr(xcheck, "RUN_LIMIT", 2)
     monkeypatch.setattr(sys, "argv", ["xcheck.py", str(netlist), "--work", str(tmp_path / "work")])
     with pytest.raises(SystemExit) as stop:
