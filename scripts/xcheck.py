@@ -121,6 +121,8 @@ def main():
     print("\n".join(line for line in lines if line.startswith(("ERROR", "xcheck", "XCHECK"))))
     if code != 0:
         fail(f"vvp stopped with exit code {code}, log in {work / 'run.log'}")
+    if "XCHECK FAIL" in lines:
+        fail(f"the testbench failed, log in {work / 'run.log'}")
     if "XCHECK PASS" not in lines:
         fail(f"no XCHECK PASS line, log in {work / 'run.log'}")
     print("PASS xcheck: no control output unknown after reset")
