@@ -304,6 +304,50 @@ that line. The unit testbench is not one of sign-off's benches, so the
 sign-off draw does not count what it catches. ``make unit-bench`` builds the
 bench with ``-O2``, which takes about a third off its run time.
 
+4.1 Repair benches
+------------------
+
+Two more benches test the register crossing and LATENCY through the ports
+of their own units, written from the specification and not from the RTL.
+``tb/prd_crossing_tb.sv`` drives ``vence_prd`` and writes or reads
+THRESHOLD, IDLE_GAP, BEAM_ENABLE or a ROOT entry while ``rst_dsp_n`` is
+pulsed from 80 ns before the request to well after ``reg_ack``. A seed
+holds 4,942 trials: a sweep in steps of 1.3 ns with resets of 20 clk_dsp
+cycles, a sweep of resets of one to three cycles, and random trials with
+one or two pulses. A trial fails if ``reg_ack`` rises while ``rst_dsp_n``
+is low, if a write that a reset meets before ``reg_ack`` is lost, if a read
+that a reset meets returns anything but the reset value, if a reset after
+``reg_ack`` lowers it or repeats the access, or on any four-phase rule of
+``reg_ack`` and ``reg_rdata``. ``tb/prd_latency_tb.sv`` drives
+``prd_sequencer`` with 15 plans of starts, queue entries and departures
+placed edge by edge around multiples of 2^24 cycles after reset, and checks
+every change of LATENCY against the smaller of the elapsed time and
+2^24 - 1.
+
+``make repair-bench`` (``scripts/repair_bench.py``) runs both benches on the
+RTL, on the RTL of the commit before the repair and on the mutants of
+``tests/cases/repair_mutants.txt``. It takes 19 minutes at four threads and
+is not part of CI. Its run on commit acc413b gave the next results.
+
+.. table:: Repair bench results on commit acc413b
+
+   =========================  ===============================  ====================
+   RTL                        Crossing, 4 seeds                LATENCY, 15 cases
+   =========================  ===============================  ====================
+   current                    4 pass                           15 pass
+   before the repair          4 fail, 736 to 766 trials each   12 fail
+   mutants of the repair      5 of 6 caught                    10 of 10 caught
+   =========================  ===============================  ====================
+
+Before the repair the crossing fails for resets asserted 141 to 259 ns after
+the request, with ``reg_ack`` rising during the reset and the write lost,
+and LATENCY reads 0, 5, 100 or 777 where 2^24 - 1 is expected. The three
+LATENCY cases that pass there stay below 2^24. The crossing mutant that
+was not caught sets the reset flag only in the release phase. It survived
+19,768 trials, and it stands in the mutant list as a comment with the reason
+it is taken as equivalent at the specification's clocks, so later runs leave
+it out. It is a listed miss.
+
 5 Mutants
 =========
 
