@@ -620,6 +620,8 @@ The releases of the block are given in the next table. The block of release
    1.2      0x5052_4402    BEAM_ENABLE at 0x018 (sections 3.1, 4 and 5.1), revision 2
    1.3      0x5052_4402    revision 2 implemented again for lower power, with a data slew
                            limit and spare cells (section 11.2)
+   1.4      0x5052_4402    1.3 with the register crossing and LATENCY repaired, laid out
+                           again from RTL (section 11.3)
    =======  =============  ================================================================
 
 No port, pin, SRAM or clock is added in release 1.2, and the sequencer,
@@ -714,3 +716,16 @@ The outputs are left open. The cells are named ``spare_NN_*``. The leaf
 buffer of the clock tree nearest each group drives at most seven sinks, so
 that a metal-only change can hook a spare flop or the group's clock buffer
 onto it within the kit's fanout limit of 8.
+
+11.3 Release 1.4
+----------------
+
+Release 1.4 repairs two faults of the 1.3 RTL and is laid out again from
+that RTL with the flow, constraints, floorplan, pins and spare cells of
+release 1.3. The register crossing takes the clk_dsp reset into the
+cfg-side handshake (section 3.2), so that no access is acknowledged during
+a clk_dsp reset and a request that such a reset meets before ``reg_ack`` is
+served after it. LATENCY saturates at 2^24 - 1 (section 6). No port, pin,
+register or clock is added, and the ID stays 0x5052_4402. Every output port
+equals that of the 1.2 RTL in every cycle of the testbench's runs except
+``reg_ack`` and ``reg_rdata`` in the accesses that a clk_dsp reset meets.
