@@ -110,7 +110,7 @@ flow-ci: place check-floorplan early
 # Function and project checks
 # ----------------------------------------------------------------------------
 
-.PHONY: model-test check-lanes unit-bench repair-bench compare-rtl port-tables gate-bench check-gates function ci
+.PHONY: model-test check-lanes unit-bench repair-bench compare-rtl port-tables xcheck-test gate-bench check-gates function ci
 
 model-test:
 	python3 -m pytest -q tests/test_model.py
@@ -151,6 +151,10 @@ port-tables:
 	    --report build/port_tables.txt --doc doc/integration.rst \
 	    --load "$$(sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$$/\1/p' flow/sdc/func.sdc)"
 	python3 -m pytest -q tests/test_port_tables.py
+
+# Failures of the four-state reset simulation on small bad netlists
+xcheck-test:
+	python3 -m pytest -q tests/test_xcheck.py
 
 vectors:
 	python3 -m model.gen_cases

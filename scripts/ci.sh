@@ -48,6 +48,9 @@ result compare-rtl $?
 make port-tables > build/ci/port-tables.log 2>&1
 result port-tables $?
 
+make xcheck-test > build/ci/xcheck-test.log 2>&1
+result xcheck-test $?
+
 # Flow through placement, floorplan check and early sign-off
 make place > build/ci/place.log 2>&1
 result place $?
