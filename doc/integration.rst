@@ -320,7 +320,7 @@ cfg_clk (``make eco-derate`` on the eco-1 database).
 Each reset pin carries a recovery and a removal arc against each clock whose
 synchronizer it feeds, for its release (rising edge) only. ``rst_dsp_n`` has
 arcs against clk_dsp and against cfg_clk, whose copy of the clk_dsp reset
-clears the acknowledge synchronizer, and ``rst_cfg_n`` has arcs against
+holds back ``reg_ack`` in the register crossing, and ``rst_cfg_n`` has arcs against
 cfg_clk. ``write_timing_model`` writes a recovery check as a setup arc, and
 writes no removal arc because the functional SDC takes the hold checks of the
 resets away. The session that writes each model from release 1.2 on times
@@ -431,8 +431,8 @@ two-stage synchronizer of its own clock. Either reset can be applied alone or
 with the other, in either order. A domain leaves reset on the second edge of
 its own clock after the release, so its clock must run then. The effect of each
 reset at the ports is given in the interface specification (section 2). A
-register request made while ``rst_dsp_n`` is low is served once that reset
-ends. ``ft_out`` keeps its two-cycle latency through a reset of either
+register request that ``rst_dsp_n`` meets before ``reg_ack`` rises is not
+acknowledged during that reset and is served once it ends. ``ft_out`` keeps its two-cycle latency through a reset of either
 domain.
 
 8 Scan

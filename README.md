@@ -127,8 +127,10 @@ read from `$PDK_ROOT` and the OpenROAD flow scripts' platform files from
 | `make ci` | the test command: model tests, lane check, unit testbench, RTL comparison, port tables, gate testbench, testbench, coverage and mutants, the flow through placement, floorplan and gate checks and early sign-off |
 | `make vectors` | regenerates `tests/cases/` from the model (the revision 2 cases in `tests/cases/eco/`, which the testbench reads, and the 1.1 cases) |
 | `make unit-bench` | runs the sequencer's unit testbench on the RTL and on the mutants listed in `tests/cases/sequencer_mutants.txt` |
-| `make compare-rtl` | runs the 1.2 RTL and the current RTL side by side on the twelve runs and compares every output port in every cycle |
+| `make repair-bench` | runs the register crossing and LATENCY benches on the RTL, on the RTL before their repair and on the mutants in `tests/cases/repair_mutants.txt` (19 minutes at four threads, outside CI) |
+| `make compare-rtl` | runs the 1.2 RTL and the current RTL side by side on the twelve runs and compares every output port in every cycle, allowing only `reg_ack` and `reg_rdata` to differ in the accesses that a clk_dsp reset meets |
 | `make port-tables` | writes the port figures of the committed timing models by port group and fails unless the integration notes hold them as written |
+| `make xcheck-test` | shows the four-state reset simulation failing on small bad netlists |
 | `make gate-bench` | runs the gate testbench on the RTL and on the mutants in `tests/cases/gate_mutants.txt` |
 | `make check-gates` | checks the test enable of every clock gate and the sequencer's clocks in the scan-replaced netlist |
 | `make synth`, `make floorplan`, `make place` | flow stages, each saving its database in `build/flow/` |
