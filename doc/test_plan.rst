@@ -750,7 +750,9 @@ buffers of the clock tree at once, so a flip-flop early on the tree would
 change its output before one further down takes its input. The check
 therefore runs on a copy of the cell models in which the Q and Q_N outputs
 of every flip-flop and latch have a delay of 0.1 ns. The clock gate model is
-used as the kit gives it, and no register is set to a value.
+used as the kit gives it, and no register is set to a value. Instances that
+share their name with a net, which Icarus rejects, are renamed in the copy
+of the netlist that is simulated.
 
 A missing netlist, an error from ``iverilog`` or ``vvp``, a time-out and a
 run without its pass line fail the check. ``tests/test_xcheck.py``, which
