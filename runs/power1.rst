@@ -274,7 +274,8 @@ The checks that read the views and the final database passed: the abstract
 equals 1.2's in size, origin and all 480 pins with their 562 shapes (``make
 check-abstract``), every pin and arc of the models is in the 1.2 models
 (``make model-delta``), the four-state reset simulation judged 806 clock
-edges with no unknown control output, the scan shift simulation passed all
+edges with no unknown control output (on the RTL, which that simulation
+read until commit fb6c1ff, not on the final database), the scan shift simulation passed all
 17 chains with the 70 spare flops named outside them, full scan, the test
 enable of all 237 gates and the feedthrough's two stages on all 136 bits
 passed, and the spare check passed 37 of 37.

@@ -101,7 +101,8 @@ of power-1 to the digits given in ``power1.rst``.
 
 The project's own checks, run by the same ``make signoff``, passed: the
 four-state reset simulation judged 806 clock edges with no unknown control
-output, the scan shift simulation passed all 17 chains (544 or 545 flops in
+output (on the RTL, which that simulation read until commit fb6c1ff), the
+scan shift simulation passed all 17 chains (544 or 545 flops in
 chains 0 to 15, 84 in chain 16), full scan found 8,861 of 8,861 flops scan
 flops (8,791 in the chains and 70 spare flops), the test enable of all 237
 gates and the feedthrough's two stages on all 136 bits passed, the current
