@@ -163,8 +163,8 @@ extra rules, as a release of this size does.
 ======================
 
 ``make -f flow/checks.mk own-checks`` on the same database and sign-off output
-passed all four. The four-state reset simulation judged 806 clock edges with
-no unknown control output. The scan shift simulation passed all 17 chains,
+passed all four. The four-state reset simulation, which read the RTL and not the
+database, judged 806 clock edges with no unknown control output. The scan shift simulation passed all 17 chains,
 with 8,775 of 8,775 flops on them. The worst supply segment carried 0.355 of
 the LEF's DC current limit. Global-route overflow was 0, all 217 clock gates
 took their test enable from ``scan_en``, and all 136 feedthrough bits passed

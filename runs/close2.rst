@@ -182,7 +182,7 @@ this size does.
 
 The project's own checks, run by the same ``make signoff`` on the same
 database and sign-off output, passed: the four-state reset simulation judged
-806 clock edges with no unknown control output, the scan shift simulation
+806 clock edges with no unknown control output (on the RTL, not the database), the scan shift simulation
 passed all 17 chains (8,775 of 8,775 flops), the worst supply segment carried
 0.336 of the LEF's DC current limit, global-route overflow was 0, all 217
 clock gates took their test enable from ``scan_en``, and all 136 feedthrough

@@ -77,7 +77,7 @@ mutant 102 the one survivor), and the RTL simulation time.
    ===================================  ==========================================
 
 The project's own checks passed on the same database: the four-state reset
-simulation judged 806 clock edges with no unknown control output, all 17 scan
+simulation judged 806 clock edges with no unknown control output (on the RTL), all 17 scan
 chains shifted (8,775 flops), the worst supply segment carried 0.336 of the
 DC current limit, global-route overflow was 0, all 217 clock gates took their
 test enable from ``scan_en``, and all 136 feedthrough bits passed exactly two

@@ -184,7 +184,7 @@ read-back paths into the read-hold registers, which the repair round held at
 its 0.02 ns margin.
 
 The project's own checks passed on the ECO database and the patched RTL: the
-four-state reset simulation (806 clock edges, no unknown control output), the
+four-state reset simulation (on the patched RTL, 806 clock edges, no unknown control output), the
 scan shift through all 17 chains (8,791 flops, the longest 551), current
 density (worst 0.336 of the limit), global-route overflow 0, full scan, clock
 gates on ``scan_en`` and the feedthrough latency (136 of 136 bits through

@@ -125,8 +125,8 @@ Each stands in ``signoff/pending`` with its figure.
 ============
 
 ``make -f flow/checks.mk own-checks`` on the same layout and sign-off output
-passed all four. The four-state reset simulation judged 806 clock edges with
-no unknown control output. The scan shift simulation passed all 17 chains,
+passed all four. The four-state reset simulation, which read the RTL and not the
+layout, judged 806 clock edges with no unknown control output. The scan shift simulation passed all 17 chains,
 with 8,580 of 8,580 flops on them. The worst supply segment carried 0.295 of
 the LEF's DC current limit. Global-route overflow was 0, every clock gate
 took its test enable from ``scan_en``, and all 136 feedthrough bits passed
