@@ -144,7 +144,7 @@ compare-rtl:
 
 # Port figures of the committed timing models, as the integration notes
 # give them (sections 5 and 6), and the generator's tests on bad models
-PORT_RUN ?= power-2
+PORT_RUN ?= repair-1
 
 port-tables:
 	python3 scripts/port_tables.py --model views/$(DESIGN)_CORNER.lib --run $(PORT_RUN) \
