@@ -7,6 +7,56 @@
 Vence-PRD release notes
 =========================
 
+1.4
+===
+
+Released: the ``vence_prd`` hard macro of 1.3 with two faults of its RTL
+repaired, laid out again from that RTL with the flow, constraints,
+floorplan, pins, power grid and spare cells of 1.3. ID reads 0x5052_4402,
+as in 1.2 and 1.3. The abstract's pins equal those of 1.2 and 1.3 (``make
+check-abstract``). Every output port of the 1.4 RTL equals that of the 1.2
+RTL in every cycle of the twelve runs, except ``reg_ack`` and
+``reg_rdata`` during the accesses that a clk_dsp reset meets (``make
+compare-rtl``).
+
+Changes against 1.3:
+
+- Register crossing (specification, section 3.2). In 1.3 a clk_dsp reset
+  asserted after the cfg side had seen the acknowledge and before
+  ``reg_ack`` rose cleared the acknowledge synchronizer, which looked like
+  the end of the handshake. ``reg_ack`` then rose during the reset, a write
+  that the reset had undone was never performed again, and a read returned
+  the value from before the reset. In 1.4 ``reg_ack`` does not rise while
+  the cfg_clk copy of the reset is low or after a reset seen during the
+  access, and the request is carried across again and served after the
+  reset. A normal access still takes eight cfg_clk cycles.
+- LATENCY saturates at 2^24 - 1, as INTERVAL does (interface
+  specification, section 3). In 1.3 it counted modulo 2^24.
+- The timing models are rebuilt from the new layout (integration notes,
+  section 6.3).
+
+Run and commit: run repair-1 (``runs/repair1.rst``) from the RTL and flow
+of commit 4e3d40d, judged by the release run of that record, which ended
+SIGNOFF_RESULT. Release commit RELEASE_COMMIT.
+
+Open or known:
+
+- The SRAM clock lead is 0.742 ns routed at the slow corner (0.274 ns
+  fast), short of the plan's 0.9 ns. Hold at every SRAM pin passes.
+- Stitching still places the scan pins beneath the chain ends, and the
+  scan pin stage returns them to their 1.2 places (33 pins in this run).
+- Mutant 95 of sign-off's draw survives and no run can catch it. Mutants 1
+  and 104 are caught by the unit testbench, which sign-off does not count
+  (test plan, section 7.3).
+- A clk_dsp reset asserted just before the edge at which ``reg_ack``
+  would rise is seen at that edge only through the cfg_clk copy of the
+  reset, which falls with ``rst_dsp_n``, and a reset that close to the edge
+  may be taken either way. The simulations are zero-delay RTL runs that keep
+  every reset edge at least 0.25 ns from a clock edge, so that case is not
+  simulated.
+- The idle power (18.38 mW) and the service average (24.14 mW) are
+  estimates from the project's gate-level run, not sign-off figures.
+
 1.3
 ===
 

@@ -31,6 +31,7 @@ lines.
    eco-1     e23d0e5  sign-off       +0.0045   0         +0.021     0         0                 2,325,871   eco1
    power-1   e6f5ae8  sign-off       +0.107    0         +0.067     0         0                 2,302,650   power1
    power-2   31c66ee  sign-off       +0.107    0         +0.067     0         0                 2,302,650   power2
+   repair-1  4e3d40d  sign-off       +0.107    0         +0.072     0         0                 2,308,772   repair1
    ========  =======  =============  ========  ========  =========  ========  ================  ==========  ===========
 
 The global route of each run that reached detailed routing is given below:
@@ -47,6 +48,7 @@ inside the detector, from the global routes and from the detailed routes.
    close-3   0         254,671                 240,269                   1,030,968              718,822
    power-1   0         187,078                 173,278                   1,040,119              725,014
    power-2   0         187,078                 173,278                   1,040,119              725,014
+   repair-1  0         196,034                 182,468                   1,042,315              730,724
    ========  ========  ======================  ========================  =====================  =======================
 
 Run close-3 rebuilt the block from a fresh clone and reproduced close-2 in
@@ -69,3 +71,6 @@ the plan of measures from which the release 1.3 power goal is set.
 Run power-2 rebuilt release 1.3 from a clean checkout with ``make
 signoff`` and reproduced power-1 in every stage figure, its views byte for
 byte and its sign-off figures (``power2.rst``).
+
+Run repair-1 lays out release 1.4, the 1.3 RTL with the register crossing
+and LATENCY repaired, from synthesis with the 1.3 flow (``repair1.rst``).
