@@ -16,7 +16,7 @@ WORK = ROOT / "build" / "port_tables_test"
 def tables(model, *extra):
     report = WORK / "report.txt"
     result = subprocess.run([sys.executable, str(ROOT / "scripts" / "port_tables.py"), "--model", str(model),
-                             "--load", "0.015", "--run", "power-2", "--report", str(report), *extra],
+                             "--load", "0.015", "--run", "repair-1", "--report", str(report), *extra],
                             capture_output=True, text=True, cwd=ROOT)
     return result.returncode, result.stdout + result.stderr
 
@@ -85,7 +85,7 @@ def test_document_with_a_changed_figure_fails():
     assert status == 0, output
     assert "holds both tables" in output
     changed = folder / "integration.rst"
-    changed.write_text(document.replace("4.139 to 4.152", "4.139 to 4.153", 1))
+    changed.write_text(document.replace("3.523 to 3.549", "3.523 to 3.550", 1))
     status, output = tables(VIEWS / "vence_prd_CORNER.lib", "--doc", str(changed))
     assert status != 0
     assert "does not hold the table 'Clock to output of the timing models" in output
