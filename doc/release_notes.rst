@@ -37,7 +37,7 @@ Changes against 1.3:
 
 Run and commit: run repair-1 (``runs/repair1.rst``) from the RTL and flow
 of commit 4e3d40d, judged by the release run of that record, which ended
-SIGNOFF_RESULT. Release commit RELEASE_COMMIT.
+SIGNOFF PASS with 31 checks. Release commit 4da9a57.
 
 Open or known:
 

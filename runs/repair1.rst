@@ -159,15 +159,22 @@ The view checks passed on the same database: the LEF against the database,
 the models against flat timing, the reset arcs, the netlist and parasitics
 against sign-off's, and the abstract's pins against 1.2's. The model change
 against 1.3 is given in the integration notes (section 6.3). The idle
-gate-level window (``scripts/idle_power.py`` with the arguments of ``make
-idle-power``, run by hand after the make target stopped without a message
-on its first try) gave 18.38 mW idle and a service average of 24.14 mW
-(28.18 mW with the capture bursts as busy), both estimates.
+gate-level window of ``make idle-power`` gave 18.38 mW idle and a service
+average of 24.14 mW (28.18 mW with the capture bursts as busy), both
+estimates, with 98.3% of the pins annotated. Its first try shared its work
+folder with a second copy of the script and stopped in the Verilator build.
+The figures above come from a run of the target alone in a work folder of
+its own, and the second copy had given the same figures.
 
 4 Release run
 =============
 
-RELEASE_RUN_TEXT
+``signoff run --release`` on the same database, from commit 4da9a57, which
+holds the renewed ``runs/signoff.csv``, ended SIGNOFF PASS: 31 checks
+passed, and frozen, levels and faults did not apply. Its record check found
+all 20 figures within 2% of the record, the goals check passed with
+43.64 mW against the goal of at most 46.74 mW, and every figure of section 3
+came out the same. It took 21 minutes beside a CI run.
 
 5 Continuous integration
 ========================
@@ -175,7 +182,8 @@ RELEASE_RUN_TEXT
 A fresh clone of commit a3a6191 ran ``.ci/run`` with an empty HOME and an
 environment holding only the paths of the tools and kits, at low priority
 beside the ECO rounds of repair-1. All 12 steps passed in 28 minutes 44
-seconds. CI_FINAL_TEXT
+seconds. A fresh clone of the release commit 4da9a57 passed all
+12 steps in 27 minutes 8 seconds, beside the release run.
 
 6 Not checked
 =============

@@ -28,7 +28,7 @@ so the table names the commits.
 | 1.1 | 1.0 rebuilt from a fresh clone, with exact LATENCY tests | close-3 | 35a4977 | `git checkout 35a4977`, then `make signoff` |
 | 1.2 | 1.1 with BEAM_ENABLE, a functional ECO on the 1.1 final database | eco-1 | 9b63b18 | `git checkout 9b63b18`, then `make signoff` (1.1) and `make eco-signoff` |
 | 1.3 | the 1.2 function implemented again for lower power, with a data slew limit and spare cells | power-1 | 55ca11d | `git checkout 55ca11d`, then `make signoff SIGNOFF_FLAGS=--release` |
-| 1.4 | 1.3 with the register crossing and LATENCY repaired, laid out again from RTL | repair-1 | RELEASE_COMMIT | `git checkout RELEASE_COMMIT`, then `make signoff SIGNOFF_FLAGS=--release` |
+| 1.4 | 1.3 with the register crossing and LATENCY repaired, laid out again from RTL | repair-1 | 4da9a57 | `git checkout 4da9a57`, then `make signoff SIGNOFF_FLAGS=--release` |
 
 Main holds release 1.4: the RTL of 1.3 with two repairs, laid out again
 from synthesis with the flow, constraints, floorplan, pins and spare cells
@@ -86,7 +86,11 @@ differ.
 
 The layout reached the 1.3 figures within a few percent: setup +0.107 ns
 at the slow corner, hold +0.072 ns at the fast corner and 43.64 mW on the
-workload. RELEASE_STATUS
+workload. The release run on commit 4da9a57 ended
+SIGNOFF PASS with 31 checks, after a run with `--record` renewed
+`runs/signoff.csv` from the same database, and the own checks and the view
+checks passed. A fresh clone of that commit passed CI (`.ci/run`) with an
+empty HOME in 27 minutes 8 seconds, beside the release run.
 
 The four-state reset simulation now runs on the final netlist, where it
 judged 806 clock edges with no unknown control output. Up to release 1.3 it
